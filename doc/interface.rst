@@ -27,8 +27,12 @@ stream is lane ``s mod 24`` of valid word ``floor(s/24)``. Cycles with
 Delimiter length
 ----------------
 
-``L`` is the tile parameter ``DELIMITER_BITS`` (24 to 40, 32 by default). Field
-widths below are given for every legal ``L``.
+``L`` is the tile parameter ``DELIMITER_BITS``. Its legal range is 24 to 40,
+and the design is built at its default of 24. Field widths below are given for
+every legal ``L``. A peak lies between ``-7L`` and ``7L`` and an error count
+between 0 and ``L``, so at ``L = 24`` the peak (-168 to 168) needs 9 of the 10
+bits of its report field, whose top bit repeats the sign, and the error count
+needs 5 of its 6 bits, which leaves bit 41 of ``hit_data`` always 0.
 
 Word time and frames
 --------------------
@@ -579,10 +583,13 @@ Profile registers (``r``), reset 0:
      - Fields
    * - 0
      - ``PATTERN_LO``
-     - bits 31:0 pattern bits ``p_0`` to ``p_31`` (bit ``i`` is ``p_i``)
+     - bits 31:0 pattern bits ``p_0`` to ``p_31`` (bit ``i`` is ``p_i``). When
+       ``L < 32`` only bits ``L-1:0`` are used (23:0 at ``L = 24``) and the
+       rest are ignored.
    * - 1
      - ``PATTERN_HI``
-     - bits ``L-33:0`` pattern bits ``p_32`` to ``p_{L-1}`` (unused when ``L <= 32``)
+     - bits ``L-33:0`` pattern bits ``p_32`` to ``p_{L-1}`` (unused when ``L <= 32``,
+       so unused at ``L = 24``)
    * - 2
      - ``THRESHOLD``
      - bits 8:0 ``scale``, bits 18:16 ``est_log2`` (values above 4 act as 4)

@@ -27,10 +27,10 @@ port's grants to its tile in start order, collects the tiles' reports onto the
 MAC's report stream, and holds the statistics counters and the register file
 behind an APB slave on its own clock.
 
-The correlated delimiter length ``L`` (``DELIMITER_BITS``) is planned at 32
-and is set once, after the trial synthesis, to the legal value that brings the
-tile nearest 26,000 placed instances. Throughput stays at 24 symbols per
-cycle for every ``L``.
+The correlated delimiter length ``L`` (``DELIMITER_BITS``) is 24. The trial
+synthesis chose it from the legal range of 24 to 40, and it is the default of
+the tile and of every unit below it. Throughput stays at 24 symbols per cycle
+for every ``L``.
 
 Tile pipeline
 =============
@@ -51,7 +51,7 @@ A word on ``eq_sym`` in cycle ``t`` is at the output of stage ``n`` in cycle
        window word index ``i`` and the word time from the window control
    * - 2
      - metric
-     - the history of the last ``24 + L - 1`` symbols (55 at ``L = 32``). The
+     - the history of the last ``24 + L - 1`` symbols (47 at ``L = 24``). The
        sign flips by the pattern bits and the ones'-complement terms are
        combinational into stage 3, so terms are never registered.
    * - 3 to 5
@@ -499,8 +499,8 @@ Known risks
 
    * - Risk
      - Answer
-   * - Every symbol fans out to up to 32 correlator phases, and the adder
-       trees are wire-bound and dense.
+   * - Every symbol fans out to up to 24 correlator phases at ``L = 24``,
+       and the adder trees are wire-bound and dense.
      - Stage 2 registers the symbol history instead of the terms, the phases
        are placed in order along the history so a symbol's loads stay local,
        and the trees have three stages. The outline follows the trial

@@ -13,7 +13,8 @@ from model.bdd_model import (FRAME_WORDS, LATENCY, RESULT_HIT, RESULT_LATE, RESU
 
 PORTS = 8
 LANES = 24
-DELIMITER_BITS = 32
+DELIMITER_BITS = 24
+PATTERN_MASK = (1 << DELIMITER_BITS) - 1
 PERIOD_NS = 0.9412
 PCLK_CYCLES = 10.0 / PERIOD_NS
 RESET_NS = 50.0
@@ -31,8 +32,9 @@ HEADER_WORDS = 64
 APB_ALIGN = 12
 APB_ACCESS = 140
 
-# delimiter patterns with sidelobes of at most 6 against an alternating preamble
-PATTERNS = [0x1077A3D9, 0x2A598FE1, 0x4615BE93, 0x548277A7, 0x65421EDB, 0x38B3BC16]
+# delimiter patterns with sidelobes of at most 4 against an alternating preamble and a cross-correlation
+# of at most 8 between any two of them, preamble included
+PATTERNS = [0x563C93, 0x3816F6, 0x7DA0CC, 0x4D6207, 0x56C0C3, 0x02933C]
 
 # record codes, as read by tb/bdd_tb.sv
 EQ_WORD, EQ_GEARBOX, EQ_EMPTY = 1, 2, 3
@@ -79,12 +81,14 @@ def stats_addr(port, counter):
     return 0x800 + 0x20 * port + 4 * counter
 
 
+# profiles that can meet random symbols inside the tolerance keep error limits of 3 or less, because the
+# strongest phase of a random word has at most 4 errors in about 2% of words at 24 bits
 @dataclass(frozen=True)
 class Profile:
     pattern: int
     scale: int = 300
     est_log2: int = 3
-    err_limit: int = 4
+    err_limit: int = 2
     tol: int = 2
     preamble: int = 16
     guard: int = 8
@@ -697,7 +701,8 @@ class Port:
         # delimiter whose peak is exactly T (soft fails) or T + 1 (soft passes)
         case = self.case
         open_word = self.absolute(frame, start) - profile.preamble
-        estimate = LANES * (open_word + (1 << min(profile.est_log2, 4)))
+        words = 1 << min(profile.est_log2, 4)
+        estimate = LANES * (open_word + words)
         # keep most of the delimiter out of the estimate words, whose sum sets T
         phase = case.rng.randrange(LANES)
         while LANES * (self.absolute(frame, start) + arrival) + phase - DELIMITER_BITS + 1 < estimate - 12:
@@ -705,24 +710,31 @@ class Port:
         end = LANES * (self.absolute(frame, start) + arrival) + phase
         first = end - DELIMITER_BITS + 1
         inside = [i for i in range(DELIMITER_BITS) if first + i < estimate]
-        for _ in range(400):
-            low = case.rng.randint(1, 6)
-            high = case.rng.randint(low, 7)
-            symbols = [(symbol & 8) | case.rng.randint(low, high)
-                       for symbol in case.preamble_symbols(LANES * open_word, estimate - LANES * open_word)]
-            fixed = {i: case.rng.randint(2, 6) for i in inside}
-            for i, magnitude in fixed.items():
-                symbols[first + i - LANES * open_word] = magnitude
-            case.put(self.port, LANES * open_word, symbols)
-            threshold = case.threshold(self.port, open_word, profile)
-            moved = all(case.threshold(self.port, open_word, profile, profile.scale ^ (1 << bit)) != threshold
-                        for bit in range(9))
-            kept = DELIMITER_BITS - len(inside) - len(flips)
+        fixed = {i: case.rng.randint(2, 6) for i in inside}
+        kept = DELIMITER_BITS - len(inside) - len(flips)
+        free = LANES * words - len(inside)
+        extra = case.rng.randrange(words)
+
+        # word means whose threshold every bit of scale moves, and that the delimiter can reach. T stays
+        # above the peaks of the random payload that follows the delimiter inside the tolerance.
+        means = []
+        for mean in range(1, 7 * LANES + 1):
+            threshold = (mean * profile.scale) >> 8
+            moved = all((mean * (profile.scale ^ (1 << bit))) >> 8 != threshold for bit in range(9))
             rest = threshold + 1 + 2 * len(flips) - sum(fixed.values())
-            if moved and 60 <= threshold <= 200 and kept <= rest <= 7 * kept - 2:
-                break
-        else:
+            total = mean * words + extra - sum(fixed.values())
+            if moved and threshold >= 90 and kept <= rest <= 7 * kept - 2 and free <= total <= 7 * free:
+                means.append(mean)
+        if not means:
             raise SystemExit(f"{case.name}: port {self.port} finds no estimate for a threshold boundary")
+        mean = case.rng.choice(means)
+        magnitudes = iter(case.spread(mean * words + extra - sum(fixed.values()), free, 1, 7))
+        symbols = case.preamble_symbols(LANES * open_word, estimate - LANES * open_word)
+        for offset, symbol in enumerate(symbols):
+            i = LANES * open_word + offset - first
+            symbols[offset] = fixed[i] if i in fixed else (symbol & 8) | next(magnitudes)
+        case.put(self.port, LANES * open_word, symbols)
+        threshold = case.threshold(self.port, open_word, profile)
         peak = threshold + int(above)
         magnitudes = case.exact_magnitudes(peak, list(flips), fixed=fixed)
         case.put(self.port, estimate, case.preamble_symbols(estimate, first - estimate))
@@ -760,7 +772,7 @@ def read_stats(case, cycle, ports, counters):
 # scenarios
 
 def case_peak():
-    burst_profile = Profile(PATTERNS[0], scale=188, est_log2=4, err_limit=4, tol=4, preamble=255, guard=255)
+    burst_profile = Profile(PATTERNS[0], scale=188, est_log2=4, err_limit=2, tol=4, preamble=255, guard=255)
     filler = Profile(PATTERNS[1], scale=511, est_log2=4, err_limit=0, tol=0, preamble=255, guard=255)
     case = Case("peak", 1, 9000, OPTION_SYMBOLS | OPTION_LATENCY)
     ready = case.prologue({0: burst_profile, 1: filler})
@@ -817,7 +829,7 @@ def case_idle():
 
 
 def case_partial():
-    profile = Profile(PATTERNS[2], scale=188, est_log2=4, err_limit=4, tol=3, preamble=64, guard=64)
+    profile = Profile(PATTERNS[2], scale=188, est_log2=4, err_limit=2, tol=3, preamble=64, guard=64)
     case = Case("partial", 3, 9000, OPTION_LATENCY)
     ready = case.prologue({0: profile})
     marker = ready - MARKER_TO_WORD + 40
@@ -847,9 +859,9 @@ def case_partial():
 
 WINDOW_PROFILES = {
     0: BASE,
-    1: Profile(PATTERNS[1], scale=251, est_log2=3, err_limit=2, tol=1, preamble=12, guard=13),
-    2: Profile(PATTERNS[2], scale=290, est_log2=4, err_limit=6, tol=4, preamble=24, guard=6),
-    3: Profile(PATTERNS[3], scale=421, est_log2=2, err_limit=0, tol=3, preamble=9, guard=10),
+    1: Profile(PATTERNS[1], scale=251, est_log2=3, err_limit=1, tol=1, preamble=12, guard=13),
+    2: Profile(PATTERNS[2], scale=219, est_log2=4, err_limit=3, tol=4, preamble=24, guard=6),
+    3: Profile(PATTERNS[3], scale=423, est_log2=2, err_limit=0, tol=3, preamble=9, guard=10),
 }
 
 
@@ -1033,7 +1045,7 @@ def case_windows():
     minimal = {0: Profile(PATTERNS[0], scale=330, est_log2=0, err_limit=0, tol=0, preamble=3, guard=0),
                1: Profile(PATTERNS[1], scale=171, est_log2=0, err_limit=0, tol=0, preamble=3, guard=0),
                2: Profile(PATTERNS[2], scale=253, est_log2=1, err_limit=0, tol=0, preamble=4, guard=0),
-               3: Profile(PATTERNS[3], scale=402, est_log2=2, err_limit=0, tol=0, preamble=6, guard=0)}
+               3: Profile(PATTERNS[3], scale=407, est_log2=2, err_limit=0, tol=0, preamble=6, guard=0)}
     cycle = last + 40
     for number, values in minimal.items():
         cycle = case.configure(cycle, number, values)
@@ -1063,8 +1075,6 @@ def case_windows():
     return case
 
 
-PATTERN_MASK = (1 << DELIMITER_BITS) - 1
-
 # two rounds of profile values, the second the complement of the first field by field
 FIELD_ROUNDS = [
     {0: Profile(PATTERNS[0], scale=171, est_log2=1, err_limit=5, tol=2, preamble=41, guard=22),
@@ -1082,6 +1092,7 @@ PROFILE_REGISTERS = [0, 2, 3, 4]
 def noisy_registers(profile, rng):
     # random data in every bit that no field uses
     values = profile.registers()
+    values[0] |= rng.getrandbits(32) & ~PATTERN_MASK & 0xFFFFFFFF
     values[1] = rng.getrandbits(32)
     values[2] |= rng.getrandbits(32) & 0xFFF8FE00
     values[3] |= rng.getrandbits(32) & 0xFFFFF0C0
@@ -1117,7 +1128,7 @@ def field_chain(case, port, w, number, profile):
     # delimiter in the last word
     case.label = f"profile {number} last word"
     t += G + 1 + P
-    phase = port.hit(port.lead(0, t, profile), 0, t, 1, number, profile, arrival=G, strength=(5, 7), plan=False)
+    phase = port.hit(port.lead(0, t, profile), 0, t, 1, number, profile, arrival=G, strength=(6, 7), plan=False)
     case.plan(port.port, RESULT_HIT, 0, t + G, phase, position=G <= tol)
 
     # peak on the threshold
@@ -1132,7 +1143,7 @@ def field_chain(case, port, w, number, profile):
     t += G + 1 + P
     inside = rng.random() < 0.5
     arrival = rng.choice((-1, 1)) * (tol + (0 if inside else 1))
-    phase = port.hit(port.lead(0, t, profile), 0, t, 1, number, profile, arrival=arrival, strength=(5, 7),
+    phase = port.hit(port.lead(0, t, profile), 0, t, 1, number, profile, arrival=arrival, strength=(6, 7),
                      plan=False)
     case.plan(port.port, RESULT_HIT, 0, t + arrival, phase, position=inside)
 
@@ -1247,9 +1258,9 @@ def case_config():
     # a write that lands while the open window is still taking its estimate words, which a run of 100
     # invalid cycles stretches over the whole access: that window keeps the old value, the next one
     # uses the new
-    before = Profile(PATTERNS[2], scale=300, est_log2=4, err_limit=2, tol=2, preamble=30, guard=20)
-    changes = [(2, replace(before, scale=150)), (3, replace(before, err_limit=6)), (4, replace(before, guard=45)),
-               (2, replace(before, scale=450)), (3, replace(before, err_limit=0)), (4, replace(before, guard=8))]
+    before = Profile(PATTERNS[2], scale=300, est_log2=4, err_limit=1, tol=2, preamble=30, guard=20)
+    changes = [(2, replace(before, scale=150)), (3, replace(before, err_limit=3)), (4, replace(before, guard=45)),
+               (2, replace(before, scale=447)), (3, replace(before, err_limit=0)), (4, replace(before, guard=8))]
     cycle = case.configure(max(port.cycle(0, w[port.port]) for port in ports), 1, before)
     for register, after in changes:
         write = cycle + 400
@@ -1322,7 +1333,7 @@ def case_gaps():
                 case.add_gap(port.port, delimiter + case.rng.randint(2, 40), case.rng.randint(1, 3))
             t += 80
 
-    # every phase on every port, with the hard errors of each phase spread over all 32 terms
+    # every phase on every port, with the hard errors of each phase spread over all its terms
     windows = [[] for _ in range(PORTS)]
     for port in ports:
         t = 240
@@ -1346,14 +1357,14 @@ def case_gaps():
             t += 80
         for t, phase, terms, number in windows[port.port]:
             window = sweep[number]
-            port.hit(port.lead(0, t, window), 0, t, 1, number, window, phase=phase, flips=terms, strength=(2, 7),
+            port.hit(port.lead(0, t, window), 0, t, 1, number, window, phase=phase, flips=terms, strength=(4, 7),
                      errors=len(terms), hard=True, position=True)
         last = max(last, port.cycle(0, t + 40))
 
     # phases one and two apart in a tie or within 3 of it. With a pattern of period 1 or 2 the phase one
     # period earlier sees the same delimiter less its last terms, whose magnitudes set the difference.
-    periodic = {1: Profile(0xFFFFFFFF, scale=511, est_log2=1, err_limit=0, tol=0, preamble=4, guard=1),
-                2: Profile(0x55555555, scale=511, est_log2=1, err_limit=2, tol=0, preamble=4, guard=1)}
+    periodic = {1: Profile(PATTERN_MASK, scale=511, est_log2=1, err_limit=0, tol=0, preamble=4, guard=1),
+                2: Profile(0x55555555 & PATTERN_MASK, scale=511, est_log2=1, err_limit=2, tol=0, preamble=4, guard=1)}
     cycle = last
     for number, values in periodic.items():
         cycle = case.configure(cycle, number, values)

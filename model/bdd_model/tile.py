@@ -6,6 +6,7 @@ import numpy as np
 from .formats import (FRAME_WORDS, RESULT_HIT, RESULT_LATE, RESULT_MISS, WORD_LANES, decode_grant,
                       encode_hit)
 
+DELIMITER_BITS = 24
 MARKER_LEAD = 62
 CONFIG_DELAY = 4
 QUEUE_DEPTH = 4
@@ -163,7 +164,7 @@ class Window:
 
 
 class TileModel:
-    def __init__(self, delimiter_bits: int = 32):
+    def __init__(self, delimiter_bits: int = DELIMITER_BITS):
         if not 24 <= delimiter_bits <= 40:
             raise ValueError("DELIMITER_BITS must be 24 to 40")
         self.delimiter_bits = delimiter_bits

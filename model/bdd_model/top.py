@@ -1,7 +1,7 @@
 from collections import deque
 
 from .formats import RESULT_HIT, RESULT_LATE, RESULT_MISS, mac_grant_to_tile, mac_report_word
-from .tile import QUEUE_DEPTH, TileModel, TileOut
+from .tile import DELIMITER_BITS, QUEUE_DEPTH, TileModel, TileOut
 
 PORTS = 8
 RING_ENTRIES = 256
@@ -22,7 +22,7 @@ _RESULT_COUNTER = {RESULT_MISS: STAT_MISSES, RESULT_HIT: STAT_HITS, RESULT_LATE:
 
 
 class TopModel:
-    def __init__(self, delimiter_bits: int = 32):
+    def __init__(self, delimiter_bits: int = DELIMITER_BITS):
         self.delimiter_bits = delimiter_bits
         self.reset()
 

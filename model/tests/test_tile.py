@@ -175,21 +175,22 @@ def test_miss_without_checked_word():
     assert [out.hit_data for out in outputs if out.hit_valid] == [0]
 
 
-def test_tile_correlator_matches_formula():
+@pytest.mark.parametrize("length", [24, 32, 40])
+def test_tile_correlator_matches_formula(length):
     # random soft symbols: the strongest checked word equals a search over every word and phase
     rng = random.Random(7)
     for _ in range(20):
         words = [rng.getrandbits(96) for _ in range(12)]
         symbols = [(word >> (4 * lane)) & 15 for word in words for lane in range(24)]
-        pattern = rng.getrandbits(L)
-        registers = [pattern, 0, 0x1FF | (4 << 16), 0, 100]
-        window = Window(None, parse_profile(registers, L), L)
+        pattern = rng.getrandbits(length)
+        registers = [pattern & 0xFFFFFFFF, pattern >> 32, 0x1FF | (4 << 16), 0, 100]
+        window = Window(None, parse_profile(registers, length), length)
         for number, word in enumerate(words):
             window.take_word((0, number), np.frombuffer(word.to_bytes(12, "little"), np.uint8))
         best = None
         for number in range(2, 12):
             for phase in range(24):
-                peak, errors = correlate(symbols, pattern, L, number, phase)
+                peak, errors = correlate(symbols, pattern, length, number, phase)
                 if best is None or peak > best[0]:
                     best = (peak, number, phase, errors)
         strongest = window.strongest

@@ -1,8 +1,8 @@
 import pytest
 
-from model.bdd_model import TopModel, decode_hit, encode_hit, encode_mac_grant
+from model.bdd_model import DELIMITER_BITS, TileModel, TopModel, decode_hit, encode_hit, encode_mac_grant
 
-from stream import Stream, hit, late, profile_writes
+from stream import L, Stream, hit, late, profile_writes
 
 IDLE = [(False, 0)] * 8
 
@@ -10,6 +10,13 @@ IDLE = [(False, 0)] * 8
 def write_profile(top: TopModel, base: int, **fields) -> None:
     for address, data in profile_writes(**fields):
         assert top.apb_write(base + 4 * address, data) is False
+
+
+def test_default_delimiter_length():
+    assert DELIMITER_BITS == 24
+    assert TopModel().delimiter_bits == 24
+    assert all(tile.delimiter_bits == 24 for tile in TopModel().tiles)
+    assert TileModel().delimiter_bits == 24
 
 
 def test_fixed_registers():
@@ -97,7 +104,7 @@ def run_port(top: TopModel, port: int, stream: Stream, cycles: int, markers: dic
 
 def test_marker_reaches_tiles_two_cycles_later():
     # marker in cycle 0: word 0 is the valid word in cycle 64, so word 20 is in cycle 84
-    top = TopModel()
+    top = TopModel(L)
     write_profile(top, 0x100)
     top.grant(encode_mac_grant(6, 20, 3, 0, 2))
     stream = Stream()

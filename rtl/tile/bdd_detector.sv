@@ -1,5 +1,5 @@
 module bdd_detector #(
-  parameter int DELIMITER_BITS = 32
+  parameter int DELIMITER_BITS = 24
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -1,5 +1,5 @@
 module bdd_hit_resolver #(
-  parameter int DELIMITER_BITS = 32,
+  parameter int DELIMITER_BITS = 24,
   localparam int LEVEL_BITS = $clog2(7 * DELIMITER_BITS + 1),
   localparam int PEAK_BITS = LEVEL_BITS + 1,
   localparam int ERROR_BITS = $clog2(DELIMITER_BITS + 1)

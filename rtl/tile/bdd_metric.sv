@@ -1,5 +1,5 @@
 module bdd_metric #(
-  parameter int DELIMITER_BITS = 32
+  parameter int DELIMITER_BITS = 24
 ) (
   input  logic                                   clk,
   input  logic                                   window_word,

@@ -1,5 +1,5 @@
 module bdd_tile #(
-  parameter int DELIMITER_BITS = 32
+  parameter int DELIMITER_BITS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,7 +20,7 @@ module bdd_tile #(
   output logic        hit_valid,
   output logic [44:0] hit_data,
   input  logic        scan_en,
-  // scan_mode and scan_in are joined when the chains are stitched
+  // scan_in is joined when the chains are stitched, and nothing in the tile needs scan_mode
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   input  logic [7:0]  scan_in,
