@@ -8,12 +8,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.bdd_model import (FRAME_WORDS, LATENCY, RESULT_HIT, RESULT_LATE, RESULT_MISS, TopModel,  # noqa: E402
-                             decode_hit, encode_mac_grant, make_symbol, pack_word)
+from model.bdd_model import (DELIMITER_BITS, FRAME_WORDS, LATENCY, RESULT_HIT, RESULT_LATE, RESULT_MISS,  # noqa: E402
+                             TopModel, decode_hit, encode_mac_grant, make_symbol, pack_word)
 
 PORTS = 8
 LANES = 24
-DELIMITER_BITS = 24
 PATTERN_MASK = (1 << DELIMITER_BITS) - 1
 PERIOD_NS = 0.9412
 PCLK_CYCLES = 10.0 / PERIOD_NS
@@ -1154,8 +1153,16 @@ def field_chain(case, port, w, number, profile):
         errors = profile.err_limit + rng.randint(0, 1)
         phase = port.hit(port.lead(0, t, profile), 0, t, 1, number, profile, flips=errors, strength=(7, 7),
                          plan=False)
-        # one error over the limit only shows while the soft check still passes
-        if 7 * (DELIMITER_BITS - errors) - errors <= case.threshold(port.port, port.absolute(0, t) - P, profile) + 4:
+        # one error over the limit only shows while the soft check still passes. Where the preamble holds T
+        # above the peak, weak estimate words bring it down.
+        open_word = port.absolute(0, t) - P
+        peak = 7 * (DELIMITER_BITS - errors) - errors
+        if errors > profile.err_limit and peak <= case.threshold(port.port, open_word, profile) + 4:
+            estimate = LANES * open_word
+            words = 1 << min(profile.est_log2, 4)
+            case.put(port.port, estimate, [(symbol & 8) | rng.randint(1, 2) for symbol in
+                                           case.preamble_symbols(estimate, LANES * words)])
+        if peak <= case.threshold(port.port, open_word, profile) + 4:
             errors = profile.err_limit
             case.second_delimiter(port.port, port.absolute(0, t), phase, profile.pattern, (7, 7), flips=errors)
         case.plan(port.port, RESULT_HIT, 0, t, phase, errors=errors, hard=errors <= profile.err_limit)
