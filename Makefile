@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export TMPDIR := /tmp
 
-.PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff clean
+.PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff signoff-tile signoff-top own-checks clean
 
 # ci entry
 test: model-test xcheck bench early plan-check
@@ -13,7 +13,7 @@ model-test:
 	$(PYTHON) -m pytest model/tests -q
 
 bench:
-	$(SIGNOFF) run signoff/bdd_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/bdd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 bench-tile:
 	$(SIGNOFF) run signoff/bdd_tile.toml --only lock,design,bench --out build/signoff/ci_tile
@@ -38,6 +38,24 @@ TILE_GROUPS := "metric=u_detector\.u_metric" "correlator=u_detector\.g_phase" "e
 # register map of the placed tile, coloured by unit
 runs/bdd_tile_place.png: build/bdd_tile/3_place.odb flow/module_map.py
 	$(PYTHON) flow/module_map.py build/bdd_tile/3_place.def $@ 600 $(TILE_GROUPS)
+
+# Every level from its sources to GDS, sign-off of each, then the project's own checks. It takes
+# hours. Each part runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-tile: tile-gds tile-views
+	$(SIGNOFF) run signoff/bdd_tile.toml -j $(THREADS) --record --out build/signoff/bdd_tile
+
+signoff-top:
+	$(MAKE) -f flow/top.mk top-gds
+	$(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
+
+own-checks: xcheck
 
 cases:
 	$(PYTHON) tests/gen_cases.py

@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 export THREADS
 TILE_CPUS ?= 6-11
 TILE_PIN := taskset -c $(TILE_CPUS)
+include flow/content.mk
 
 TILE_BUILD := build/bdd_tile
 TILE_VIEWS := $(TILE_BUILD)/views
@@ -53,42 +54,43 @@ tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
-tile-views: $(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib
+tile-views: $(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib \
+  $(TILE_VIEWS)/bdd_tile_power.txt
 
-$(TILE_BUILD)/1_synth.v: $(TILE_RTL) $(TILE_SETTINGS) flow/synth.tcl flow/platform.tcl
+$(TILE_BUILD)/1_synth.v: $(call content,$(TILE_RTL)) $(call content,$(TILE_SETTINGS)) $(call content,flow/synth.tcl) $(call content,flow/platform.tcl)
 	$(call yosys_stage,$(TILE_SETTINGS),$(TILE_BUILD))
 
-$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.v $(TILE_PINS) flow/floorplan.tcl
+$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/1_synth.v $(call content,$(TILE_PINS)) $(call content,flow/floorplan.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),floorplan,2_1_floorplan)
 
-$(TILE_BUILD)/2_2_scan.odb: $(TILE_BUILD)/2_1_floorplan.odb flow/scan.tcl
+$(TILE_BUILD)/2_2_scan.odb: $(TILE_BUILD)/2_1_floorplan.odb $(call content,flow/scan.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),scan,2_2_scan)
 
-$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_2_scan.odb flow/pdn.tcl
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_2_scan.odb $(call content,flow/pdn.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),pdn,2_3_pdn)
 
-$(TILE_BUILD)/3_1_global_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_SDC) flow/global_place.tcl
+$(TILE_BUILD)/3_1_global_place.odb: $(TILE_BUILD)/2_floorplan.odb $(call content,$(TILE_SDC)) $(call content,flow/global_place.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),global_place,3_1_global_place)
 
-$(TILE_BUILD)/3_2_scan_stitch.odb: $(TILE_BUILD)/3_1_global_place.odb flow/scan_stitch.tcl
+$(TILE_BUILD)/3_2_scan_stitch.odb: $(TILE_BUILD)/3_1_global_place.odb $(call content,flow/scan_stitch.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),scan_stitch,3_2_scan_stitch)
 
-$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_2_scan_stitch.odb flow/place.tcl
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_2_scan_stitch.odb $(call content,flow/place.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),place,3_3_place)
 
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb flow/cts.tcl flow/summary.tcl
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(call content,flow/cts.tcl) $(call content,flow/summary.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),cts,4_cts)
 
-$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb flow/global_route.tcl
+$(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(call content,flow/global_route.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),global_route,5_1_grt)
 
-$(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef &: $(TILE_BUILD)/5_1_grt.odb flow/route.tcl
+$(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef &: $(TILE_BUILD)/5_1_grt.odb $(call content,flow/route.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),route,5_2_route)
 
-$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef flow/eco.tcl
+$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef $(call content,flow/eco.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),eco,5_3_eco)
 
-$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef &: $(TILE_BUILD)/5_eco.odb flow/finish.tcl
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v &: $(TILE_BUILD)/5_eco.odb $(call content,flow/finish.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),finish,6_final)
 
 # The technology's LEF paths count from the DEF's folder: from anywhere else the vias are lost.
@@ -104,30 +106,30 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
 
 # abstract, netlist, parasitics and timing models of the routed tile, one session a corner
-$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_SDC) flow/views.tcl
+$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)
 	$(call views_stage,WC,slow)
 
-$(TILE_VIEWS)/bdd_tile_typical.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_SDC) flow/views.tcl
+$(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_power.txt &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)
 	$(call views_stage,TC,typical)
 
-$(TILE_VIEWS)/bdd_tile_fast.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(TILE_SDC) flow/views.tcl
+$(TILE_VIEWS)/bdd_tile_fast.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)
 	$(call views_stage,BC,fast)
 
 tile-signoff: $(TILE_BUILD)/6_final.gds tile-views
 	$(TILE_PIN) $(SIGNOFF) run signoff/bdd_tile.toml --out build/signoff/bdd_tile -j $(THREADS)
 
-tile-report: $(TILE_BUILD)/3_place.odb flow/report.tcl
+tile-report: $(TILE_BUILD)/3_place.odb $(call content,flow/report.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),report,3_4_report)
 
-tile-ir: $(TILE_BUILD)/3_place.odb flow/ir.tcl
+tile-ir: $(TILE_BUILD)/3_place.odb $(call content,flow/ir.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),ir,ir)
 
 # drop on the routed tile, with its clock tree and extracted parasitics
 tile-ir-final: export STAGE := 6_final
-tile-ir-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/ir.tcl
+tile-ir-final: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,flow/ir.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),ir,ir_final)
 
-tile-image: $(TILE_BUILD)/3_place.odb flow/image.tcl flow/image.py
+tile-image: $(TILE_BUILD)/3_place.odb $(call content,flow/image.tcl) $(call content,flow/image.py)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),image,image)
 
 tile-check: $(TILE_BUILD)/3_place.odb

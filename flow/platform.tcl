@@ -76,5 +76,10 @@ proc read_kit_corners {corners} {
     foreach file [liberty_files $corner {LVT RVT SLVT}] {
       read_liberty -corner $name $file
     }
+    if {[info exists ::macro_views]} {
+      foreach file [dict get $::macro_views $corner] {
+        read_liberty -corner $name $file
+      }
+    }
   }
 }

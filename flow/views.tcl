@@ -56,6 +56,19 @@ puts -nonewline $handle $text
 close $handle
 puts "views: $liberty"
 
+# the tile's own power at the peak workload's input activity, for the top's IR estimate
+if {$corner eq "TC"} {
+  set_power_activity -input -activity $ir_input_activity
+  foreach port {scan_en scan_mode rst_n} {
+    set_power_activity -input_port $port -activity 0
+  }
+  set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+  set handle [open $views/${design}_power.txt w]
+  puts $handle [format "%.6f" $power]
+  close $handle
+  puts [format "views: %s power %.2f mW at %s" $design [expr {$power * 1e3}] $corner]
+}
+
 # abstract, netlist and parasitics once, beside the slow model
 if {$corner eq "WC"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

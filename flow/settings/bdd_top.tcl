@@ -69,3 +69,6 @@ set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # picture
 set image_width 600
+
+# clock tree, routing and eco
+source flow/settings/bdd_top_back_end.tcl

@@ -1,0 +1,34 @@
+# clock tree
+# Clock wires are estimated at M5's resistance, as in the tile, because the trunk runs on M5 to M7.
+set clock_port clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f
+set clock_buffers {BUFx4f BUFx8 BUFx12f}
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+set trunk_buffer BUFx12f
+set branch_buffer BUFx4f
+set trunk_row_height 0.27
+set pad_buffer BUFx4f
+set pad_tolerance_ps 4
+set balance_tolerance_ps 10
+set balance_limit 40
+
+# timing repair from the tree on, at both corners
+set corners {slow WC fast BC}
+set setup_margin_routed_ps 5
+set hold_margin_ps 10
+
+# routing
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set congestion_iterations 50
+set route_end_iteration 64
+
+# finish
+set fill_cells {FILLER FILLERxp5}
+
+# eco on the routed top, from extracted parasitics
+set eco_setup_margin_ps 3
+set eco_hold_margin_ps 5
+set eco_slew_margin_pct 10
+set hold_buffer BUFx2
