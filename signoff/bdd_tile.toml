@@ -56,6 +56,34 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains, their lock-up latches and the scan-enable tree are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lock-up latch, open while the clock is low, so that the next tile's chain takes the bit half a period later"
+
+# the fields are sized for the longest delimiter, 40 bits
+[[allow]]
+what = "constant_output"
+names = ["hit_data[41]"]
+reason = "the error count field holds up to 40 errors, and at 24 bits its top bit stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the pattern register takes 24 of the 32 write-data bits at a delimiter length of 24"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile holds no macro and no asynchronous reset, so nothing in it needs the scan mode; the port keeps the tile's scan bus the same as the top's"
+
 # the bench drives the tile where it stands in the top, whose grant rings use this macro
 [[macro]]
 name = "fakeram_256x64"

@@ -1,4 +1,4 @@
-include = "signoff/bdd_top.limits.toml"
+include = ["signoff/bdd_top.limits.toml", "signoff/bdd_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -14,6 +14,18 @@ sdc = ["constraints/bdd_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bdd_top.sdc"]
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the band's chains, their lock-up latches and the scan-enable tree are stitched after global placement, and the tile chains are joined behind them"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each band chain ends in a lock-up latch, open while the clock is low, so that the first tile's chain takes the bit half a period later"
 
 [[macro]]
 name = "fakeram_256x64"
