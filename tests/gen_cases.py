@@ -1458,7 +1458,8 @@ def case_timing():
 def case_frames():
     case = Case("frames", 12, 276000, OPTION_LATENCY)
     profile = BASE
-    ready = case.prologue({0: profile})
+    wide = replace(BASE, guard=64)
+    ready = case.prologue({0: profile, 1: wide})
     # one gearbox phase for every port, so that a later marker marks the same word on all of them
     case.same_gearbox()
     first = ready + 40
@@ -1485,8 +1486,23 @@ def case_frames():
     for port in ports:
         port.hit(300, 1, 300 + 20 * port.port, 30, 0, profile)
     ports[2].hit(300, 1, 5000, 30, 0, profile)
-    # grants of frame 2, written during frame 1
     write = markers[1] + 5000
+
+    # three windows back to back at the end of frame 1
+    # The middle one closes 12 words before the boundary, which the first one's guard would cross, and
+    # the frame 2 window behind it opens in frame 1 with its delimiter one word after its last word.
+    edge_start = FRAME_WORDS - 20
+    next_start = edge_start + profile.guard + 1 + profile.preamble - FRAME_WORDS
+    for port in ports:
+        port.hit(write, 1, edge_start - profile.preamble - 1 - wide.guard, 4, 1, wide)
+        port.hit(write, 1, edge_start, 4, 0, profile)
+        next_open = port.absolute(2, next_start) - profile.preamble
+        past_last = port.absolute(2, next_start + profile.guard + 1)
+        case.burst(port.port, next_open, past_last, case.rng.randrange(LANES), 4, profile.pattern, flag=False)
+        port.grant(write, 2, next_start, 30, 0)
+        case.plan(port.port, RESULT_MISS)
+
+    # grants of frame 2, written during frame 1
     for port in ports[:4]:
         port.hit(write, 2, 200 + 40 * port.port, 30, 0, profile)
     for port in ports[5:]:
