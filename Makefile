@@ -55,9 +55,11 @@ signoff-top:
 	$(MAKE) -f flow/top.mk top-gds
 	$(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
 
-own-checks: xcheck
+# the project's own checks on the final netlists, and each of them on a planted fault
+own-checks: xcheck checks checks-wrong
 
 cases:
 	$(PYTHON) tests/gen_cases.py
 
 include flow/Makefile
+include flow/checks/checks.mk

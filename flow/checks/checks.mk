@@ -1,0 +1,104 @@
+PYTHON ?= python3
+OPENROAD ?= openroad
+export FLOW_HOME ?= /opt/orfs/flow
+
+CHECKS := flow/checks
+CHECKS_BUILD := build/checks
+CHECKS_CPUS ?= 4-5
+CHECKS_THREADS ?= 2
+CHECKS_PIN := taskset -c $(CHECKS_CPUS)
+CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
+SRAM_LIBERTY := $(CHECKS_KIT)/lib/NLDM/fakeram_256x64.lib
+KIT_CELL_LEFS := $(foreach vt,L R SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECKS_KIT)/lef/fakeram_256x64.lef
+SLVT_LIMIT_PCT ?= 25
+
+# inputs, the routed results of both levels
+CHECK_TILE_NETLIST ?= build/bdd_tile/6_final.v
+CHECK_TILE_ODB ?= build/bdd_tile/6_final.odb
+CHECK_TILE_SPEF ?= build/bdd_tile/6_final.spef
+CHECK_TILE_VIEWS ?= build/bdd_tile/views
+CHECK_TOP_ODB ?= build/bdd_top/6_final.odb
+CHECK_TOP_ROUTED_NETLIST ?= build/bdd_top/6_final.v
+CHECK_TOP_ROUTED_SPEF ?= build/bdd_top/6_final.spef
+
+# CHECK_TOP_STAGE=placed takes the top from a netlist written from an unrouted database, without parasitics.
+CHECK_TOP_STAGE ?= final
+CHECK_TOP_DATABASE ?= build/bdd_top/3_place.odb
+ifeq ($(CHECK_TOP_STAGE),placed)
+CHECKS_OUT := $(CHECKS_BUILD)/$(basename $(notdir $(CHECK_TOP_DATABASE)))
+CHECK_TOP_NETLIST := $(CHECKS_OUT)/bdd_top.v
+CHECK_TOP_SPEF :=
+else
+CHECK_TOP_NETLIST := $(CHECK_TOP_ROUTED_NETLIST)
+CHECK_TOP_SPEF := $(CHECK_TOP_ROUTED_SPEF)
+CHECKS_OUT := $(CHECKS_BUILD)
+endif
+
+# $(call flat_timing,out,sdc,extra arguments)
+define flat_timing
+	$(CHECKS_PIN) $(PYTHON) $(CHECKS)/flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) --top-spef "$(CHECK_TOP_SPEF)" \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --tile-spef $(CHECK_TILE_SPEF) --sdc $(2) --macro-liberty $(SRAM_LIBERTY) \
+	  --threads $(CHECKS_THREADS) --out $(1) $(3)
+endef
+
+# $(call slvt_share,out,limit)
+define slvt_share
+	$(PYTHON) $(CHECKS)/slvt_share.py --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --lef $(KIT_CELL_LEFS) --limit-pct $(2) --out $(1)
+endef
+
+# $(call layout_summary,out,tile spef,extra arguments)
+define layout_summary
+	$(CHECKS_PIN) $(PYTHON) $(CHECKS)/layout_summary.py --threads $(CHECKS_THREADS) --out $(1) \
+	  --tile-odb $(CHECK_TILE_ODB) --tile-spef $(2) --tile-sdc constraints/bdd_tile.sdc --tile-clocks clk \
+	  --top-odb $(CHECK_TOP_ODB) --top-spef $(CHECK_TOP_ROUTED_SPEF) --top-sdc constraints/bdd_top.sdc --top-clocks clk pclk \
+	  --top-macro-liberty $(SRAM_LIBERTY) "$(CHECK_TILE_VIEWS)/bdd_tile_{corner}.lib" $(3)
+endef
+
+.PHONY: checks checks-wrong checks-top-netlist flat-timing flat-timing-wrong slvt-share slvt-share-wrong
+.PHONY: layout-summary layout-summary-wrong
+
+checks: flat-timing slvt-share layout-summary
+
+checks-wrong: flat-timing-wrong slvt-share-wrong layout-summary-wrong
+
+checks-top-netlist:
+ifeq ($(CHECK_TOP_STAGE),placed)
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_ODB=$(CHECK_TOP_DATABASE) CHECK_NETLIST=$(CHECK_TOP_NETLIST) $(CHECKS_PIN) $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(CHECKS_THREADS) $(CHECKS)/placed_netlist.tcl > $(CHECKS_OUT)/netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_OUT)/netlist.log; exit 1; }
+	@ls -l --time-style=+'%F %R' $(CHECK_TOP_DATABASE) | tee -a $(CHECKS_OUT)/netlist.log
+endif
+
+flat-timing: checks-top-netlist
+	$(call flat_timing,$(CHECKS_OUT)/flat_timing,constraints/bdd_top.sdc)
+
+# the func clock cut from 941.2 to 700 ps, which must fail setup at the slow corner
+flat-timing-wrong: checks-top-netlist
+	@mkdir -p $(CHECKS_OUT)/wrong
+	sed 's/{func 941.2 shift 10000}/{func 700 shift 10000}/' constraints/bdd_top.sdc > $(CHECKS_OUT)/wrong/bdd_top_700ps.sdc
+	grep -q '{func 700 shift 10000}' $(CHECKS_OUT)/wrong/bdd_top_700ps.sdc
+	$(call flat_timing,$(CHECKS_OUT)/wrong/flat_timing,$(CHECKS_OUT)/wrong/bdd_top_700ps.sdc,--modes func --corners slow); test $$? -eq 1
+	grep -q '^flat_timing FAIL: .*func slow setup -' $(CHECKS_OUT)/wrong/flat_timing/report.txt
+	@echo "flat timing: the 700 ps clock was refused, as it must be"
+
+slvt-share: checks-top-netlist
+	$(call slvt_share,$(CHECKS_OUT)/slvt_share,$(SLVT_LIMIT_PCT))
+
+# a limit of 0.1%, below the share of every level
+slvt-share-wrong: checks-top-netlist
+	$(call slvt_share,$(CHECKS_OUT)/wrong/slvt_share,0.1); test $$? -eq 1
+	grep -q '^slvt_share FAIL: .*over the limit of 0.1%' $(CHECKS_OUT)/wrong/slvt_share/report.txt
+	@echo "slvt share: the 0.1% limit was refused, as it must be"
+
+layout-summary:
+	$(call layout_summary,$(CHECKS_BUILD)/layout_summary,$(CHECK_TILE_SPEF))
+
+# the tile's SPEF cut off in the middle of a net, as a full disk leaves it
+layout-summary-wrong:
+	@mkdir -p $(CHECKS_BUILD)/wrong
+	head -c 20000000 $(CHECK_TILE_SPEF) > $(CHECKS_BUILD)/wrong/bdd_tile_cut.spef
+	$(call layout_summary,$(CHECKS_BUILD)/wrong/layout_summary,$(CHECKS_BUILD)/wrong/bdd_tile_cut.spef,--levels tile --corners slow); test $$? -eq 1
+	grep -q '^layout_summary FAIL: tile slow' $(CHECKS_BUILD)/wrong/layout_summary/report.txt
+	@echo "layout summary: the cut SPEF was refused, as it must be"
