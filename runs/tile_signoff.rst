@@ -1,0 +1,77 @@
+=======================
+Tile sign-off, 24 bits
+=======================
+
+Run tile-signoff-1 is the first whole sign-off run of the routed tile after
+``DELIMITER_BITS`` 24 became the RTL default (commit ed11567, database of run
+12 in the tile's routing record, built at 24 bits). It was started as
+``signoff run signoff/bdd_tile.toml -j 4 --record`` and took 45 minutes. Its
+figures are in ``runs/signoff.csv``.
+
+The verdict is ``SIGNOFF FAIL``, and only the mutant check fails::
+
+    FAIL  mutants      1 of 2 items passed, 2677 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL bdd_tile (not signed off): 26 passed; failed: mutants
+
+Every other check passes: bench on RTL, coverage (99.6% of lines, 99.5% of
+branches), gate-level simulation of the synthesized and final netlists,
+equivalence with the scan entries, RTL against the final netlist, structure
+with the listed lock-up latches and unread inputs, crossings, timing in both
+modes at three corners, clocks, electrical, placement, grid, routing, power, IR,
+DRC and LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +11.2 / +161.2 / +203.3 ps
+   * - Hold slack, func, SS / TT / FF
+     - +13.8 / +8.8 / +6.0 ps
+   * - Setup slack, shift, SS
+     - +847.1 ps
+   * - Mean clock arrival SS / TT / FF
+     - 309.4 / 223.8 / 176.8 ps
+   * - Port register skew, func SS (limit 47.1 ps)
+     - 12.5 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 25.6 ps
+   * - Placed instances, utilization
+     - 29,851, 55.6%
+   * - Power at the peak workload (TT)
+     - 19.29 mW (clock 3.31 mW)
+   * - Static IR drop
+     - 0.15% (1.02 mV), share 0.6%
+   * - DRC
+     - 0 judged markers (29,785 stock markers)
+
+The seven survivors drawn for the tile alone are the gate enables held at 1
+(``window_word`` and ``aligner_enable``, three draws), the reset of the hit
+resolver's stage 7 valid, a frame-length constant in the window control, and
+two window-control conditions. The same RTL scores 28 of 30 in the top's draw,
+where the bench is the same.
+
+Second run
+==========
+
+The frames run then got three windows back to back across the end of frame 1
+(commit 912d7b5), which catches a window opened one word late and a
+close frame worked out with the previous window's guard. Run tile-signoff-2,
+on the same database and the RTL unchanged, gave::
+
+    PASS  mutants      2 of 2 items passed, 1892 s
+    SIGNOFF PASS bdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The mutant figure is 27 of 30 (90%) and 19 of 20 in control. One of the 27,
+the root and detector gates held open, is counted as caught because its run
+hung past the bench's time limit, not because an output differed; without it
+the figure is 26 of 30 (86.7%), still above the 85% bar. The survivors are the
+aligner gate enable held at 1 (two draws), the window-control flag that stays
+high after a window closes, and the lost reset of the hit resolver's stage 7
+valid. The first three change no output in any cycle that the interface
+defines, so only gate power is lost. The stage 7 valid reloads from a reset
+stage on every detector edge and is clear by the third cycle of any reset of
+the specified minimum length, so only a shorter reset than the interface allows
+would show it. The other figures are those of the first run.
