@@ -56,10 +56,11 @@ signoff-top:
 	$(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
 
 # the project's own checks on the final netlists, and each of them on a planted fault
-own-checks: xcheck checks checks-wrong
+own-checks: xcheck checks checks-wrong gatelevel gatelevel-wrong
 
 cases:
 	$(PYTHON) tests/gen_cases.py
 
 include flow/Makefile
 include flow/checks/checks.mk
+include tests/gatelevel/gatelevel.mk

@@ -1,0 +1,4 @@
+`verilator_config
+
+// the eight tiles share one compiled model
+no_inline -module "bdd_tile"
