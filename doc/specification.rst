@@ -258,11 +258,18 @@ through its stages. With no window open and no burst in flight only the
 free-running logic is clocked. The profile registers take every write
 whatever the window state, and a window copies its profile when it opens.
 
-The top's clock enters at the middle of the north edge. A balanced trunk feeds
-the band and the eight tile clock pins, with each tile's insertion taken from
-its timing model, so the band's registers and the tiles' registers are clocked
-together. The SRAM clock pins are joined to the band's tree after the trunk is
-built. Inside the tile the tree balances gated and free-running sinks to one
+The top's clock enters at the middle of the north edge and splits there into
+the band's tree and the tile trunk. The band's tree is built over the band's
+registers and clock gates alone. The trunk is a chain of buffers down the
+column, one in the channel above each tile, each driving the next and a branch
+buffer to its tile's clock pin. A trunk stage takes about 42 ps at the slow
+corner, so each branch is padded with buffers of about 17 ps until the eight
+tile pins lie within one pad of the last one. The band's root is then delayed
+until the band's registers and the tiles' registers (each tile's pin plus its
+own insertion of 264 ps from its slow model) are clocked together at the slow
+corner, which puts the mean insertion at about 685 ps. Each SRAM clock pin is
+joined, after the band's tree is built, to the free-running leaf within 25 um
+that clocks most of the registers launching its address and enables. Inside the tile the tree balances gated and free-running sinks to one
 insertion delay, and every register on a port path lies within the sign-off
 window of the mean arrival (5% of the period, 47 ps).
 
@@ -408,7 +415,9 @@ statistics logic fills the band between them, with the MAC streams and APB on
 the north edge.
 
 Signals between the band and the tiles run north to south on M7 over the tiles
-and drop to each tile's north pins in the channel above it. Every such path is
+and drop to each tile's north pins in the channel above it. The top's M7 straps
+are 0.288 um wide, so that no global-routing cell column over a tile loses
+all of its M7 tracks. Every such path is
 registered at both ends, and every port has the same number of stages. At
 most about 660 wires pass over tile 0 (seven tiles' 88 own signals and 43
 shared ones), about a third of the 1,900 M7 tracks across 122 um

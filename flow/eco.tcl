@@ -5,6 +5,13 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 read_db $build/5_route.odb
+
+# blocks that signals cross count as plain cells until the router's grid is set up, as in global routing
+set crossed {}
+if {[info exists blocks_crossed]} {
+  set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
+}
+foreach master $crossed { $master setType CORE }
 read_kit_corners $corners
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -39,6 +46,7 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+foreach master $crossed { $master setType BLOCK }
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 -allow_setup_violations

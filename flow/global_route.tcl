@@ -5,6 +5,16 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 read_db $build/4_cts.odb
+
+# The global router takes every layer over a block as blocked, even where the block's abstract
+# leaves it free, so the blocks that signals must cross count as plain cells until its grid is
+# set up. Their obstructions still block the layers that they name.
+set crossed {}
+if {[info exists blocks_crossed]} {
+  set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
+}
+foreach master $crossed { $master setType CORE }
+
 read_kit_corners $corners
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -20,6 +30,7 @@ dict for {layer adjustment} $route_adjustment {
 # route
 pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion.rpt -verbose
+foreach master $crossed { $master setType BLOCK }
 estimate_parasitics -global_routing
 write_summary 5_1_0_global_route
 

@@ -41,7 +41,7 @@ set signal_layers {M1 M7}
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.35}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.0}
+set strap_m7 {width 0.288 spacing 2.412 pitch 5.4 offset 1.0}
 set strap_m8 {width 1.4 spacing 1.1 pitch 5.0 offset 1.42}
 set strap_m9 {width 1.4 spacing 1.1 pitch 5.0 offset 1.42}
 set cut_pitch_m6_m7 {0.34 0.08}

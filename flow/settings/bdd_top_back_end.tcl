@@ -6,6 +6,7 @@ set clock_root_buffer BUFx12f
 set clock_buffers {BUFx4f BUFx8 BUFx12f}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
+set sram_clock_reach 25
 set trunk_buffer BUFx12f
 set branch_buffer BUFx4f
 set trunk_row_height 0.27
@@ -20,6 +21,7 @@ set setup_margin_routed_ps 5
 set hold_margin_ps 10
 
 # routing
+set blocks_crossed {bdd_tile}
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
 set route_end_iteration 64

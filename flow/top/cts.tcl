@@ -68,17 +68,44 @@ while {[llength $queue]} {
   }
 }
 
-# Each SRAM joins the free-running leaf that clocks most of the registers launching its address,
-# write enable and chip enable, so that those paths see no skew between launch and capture. Its
-# read data has most of a cycle to spare. Without such a leaf it takes the nearest register's.
-set free_names [lmap net $free {$net getName}]
+# Each SRAM joins the free-running leaf, among those driven from within reach of its clock pin,
+# that clocks most of the registers launching its address, write enable and chip enable, so that
+# those paths see little skew between launch and capture. Its read data has most of a cycle to
+# spare. A leaf from further away would add a long unbuffered wire to the SRAM's clock. Without
+# such a leaf the SRAM takes the nearest register's.
+set reach [expr {$sram_clock_reach * $micron}]
 foreach inst $srams {
   set iterm [$inst findITerm clk]
   set name [$inst getName]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set free_names {}
+  foreach net $free {
+    set driver ""
+    foreach net_pin [$net getITerms] {
+      if {[$net_pin isOutputSignal]} {
+        set driver [$net_pin getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $reach} {
+      lappend free_names [$net getName]
+    }
+  }
   set votes [dict create]
-  foreach start [all_fanin -to [get_pins [list $name/addr_in* $name/we_in $name/ce_in]] -startpoints_only -flat] {
-    set clock [[[sta::sta_to_db_inst [$start instance]] findITerm CLK] getNet]
-    if {$clock eq "NULL"} continue
+  set sta_name [string map {\\ {}} $name]
+  set inputs [get_pins [list $sta_name/addr_in* $sta_name/we_in $sta_name/ce_in]]
+  if {[llength $inputs] != 10} {
+    error "expected 10 address and enable pins on $name, found [llength $inputs]"
+  }
+  foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set start_inst [sta::sta_to_db_inst $start]
+    if {$start_inst eq "NULL"} continue
+    set clock_pin [$start_inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set clock [$clock_pin getNet]
     if {[lsearch -exact $free_names [$clock getName]] < 0} continue
     dict incr votes [$clock getName]
   }
@@ -94,9 +121,8 @@ foreach inst $srams {
       [dict get $votes $best] [::tcl::mathop::+ {*}[dict values $votes]]]
     continue
   }
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set x $pin_x
+  set y $pin_y
   set best_distance 0
   foreach net $free {
     foreach sink [$net getITerms] {

@@ -1,0 +1,93 @@
+=====================
+Top clock tree
+=====================
+
+The top's clock serves three kinds of sink that the stock tree builder does
+not balance together: about 3,600 band registers behind 32 clock gates in the
+north band, eight tile clock pins spread over 590 um of the column, each with
+the tile's own insertion of 264 ps behind it (the mean of the slow model's
+clock tree paths), and eight SRAM clock pins. All runs below start from the
+same placed top (commit 2f1da98 and later, routed tile views) and ran at 6
+threads. Figures are the flow's own at the slow corner, with estimated wires.
+
+Stock builder, one net
+======================
+
+With every sink on ``clk`` and ``-macro_clustering_size 1`` the builder
+crashed in ``writeClockNetsToDb`` (signal 11). Without that option it built a
+macro tree over the tiles and the clock gates and a register tree beside it::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 40 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 960 sinks.
+
+The tile pins came at 124 to 210 ps apart from each other, with slews up to
+350 ps on two of them, and the band's registers spread from 810 to 1,013 ps.
+Setup was -196.5 ps and hold -158.8 ps before repair, so the run was stopped.
+
+Split roots
+===========
+
+Roots of the builder's own buffer size on the tile and band nets were skipped
+(``CTS-0105 ... already has clock buffer``). Roots of another size were
+taken, but the eight tile pins of the macro tree still came 204 ps apart and
+the band at 790 ps, and hold repair stopped with ``RSZ-0060``. A second
+builder call for the tile net alone stopped with ``CTS-0065`` in its
+characterization.
+
+Band tree and own tile trunk
+============================
+
+The adopted structure builds the band's tree with the builder while the tile
+and SRAM clock pins are off the net (``flow/top/cts.tcl``), and then a trunk
+of its own down the column (``flow/top/trunk.tcl``): a root buffer by the
+clock port, one BUFx12f in the channel above each tile over its clock pin,
+and a BUFx4f branch from each trunk buffer to its tile. Each trunk stage adds
+42.3 ps, so the branches get pad buffers of 17.1 ps, as many as their lag
+needs, and the earlier side of band and tiles then gets delay buffers at its
+root until the band's registers and the tiles' registers are clocked
+together::
+
+    cts: tile pins at 204.5 246.7 289.0 331.2 373.5 415.8 458.1 489.5 ps
+    cts: tile pins at 494.2 495.7 502.3 490.4 504.8 501.7 502.4 498.5 ps
+    cts: 65 pad buffers of 17.1 ps, tile pins within 14.4 ps
+    cts: tile insertion 263.8 ps, 25 delay buffers, band at 686.6 ps, tile registers at 696.0 ps
+
+Each SRAM first took the free-running leaf nearest its clock pin. The worst
+path after repair then ran from the grant demultiplexer to an SRAM address
+pin, whose clock came 95 ps before the launching register's, so each SRAM now
+joins the leaf that clocks most of the registers that launch its address and
+enables (9 to 14 of 55).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Instances
+     - Mean arrival slow / fast (ps)
+   * - stock builder, before repair
+     - -196.5
+     - -42,256
+     - -158.8
+     - 19,912
+     - 882.7 / 547.7
+   * - trunk, SRAM on nearest leaf, after repair
+     - -65.2
+     - -314.1
+     - +7.4
+     - 24,731
+     - 683.9 / 393.8
+   * - trunk, SRAM on launching leaf, after repair
+     - -34.8
+     - -125.8
+     - +7.3
+     - 24,863
+     - 683.9 / 393.8
+
+Hold repair added about 4,900 buffers, most of them on the SRAM inputs (the
+SRAM model asks 50 ps of hold at every corner) and on band-to-tile paths at
+the fast corner, where the tiles' clock is balanced to the band only at the
+slow corner. The insertion of 684 ps at the slow corner is long, because the
+band waits for the last tile's pin plus the tile's own insertion.
