@@ -101,12 +101,92 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 94,070 core, band 57.5% used with the SRAMs
 
+   * - tile-signoff-1
+     - tile, whole sign-off run
+     - ed11567, database of tile-route-1
+     - sign-off: FAIL on mutants only (25 of 30)
+     - 29,851
+     - +11.2
+     - 0
+     - +6.0 (FF)
+     - 
+     - 0 judged
+     - 4,441.8 cells
+   * - tile-signoff-2
+     - tile, whole sign-off run
+     - 912d7b5, same database
+     - sign-off: SIGNOFF PASS
+     - 29,851
+     - +11.2
+     - 0
+     - +6.0 (FF)
+     - 
+     - 0 judged
+     - 4,441.8 cells
+   * - top-cts-1
+     - top, stock tree builder over every sink
+     - 2f1da98, routed tile views
+     - clock tree, stopped before repair
+     - 19,912
+     - -196.5
+     - -42,256
+     - -158.8
+     - 
+     - 
+     - 
+   * - top-cts-2
+     - top, own tile trunk, SRAMs on the nearest leaf
+     - 2f1da98 and later
+     - clock tree and repair
+     - 24,731
+     - -65.2
+     - -314.1
+     - +7.4
+     - 
+     - 
+     - 3,831.9 cells
+   * - top-cts-3
+     - top, SRAMs on a launching leaf within 25 um, M7 straps 0.288 um
+     - a10cb3c
+     - clock tree and repair
+     - 24,570
+     - -20.7
+     - -166.0
+     - +4.9
+     - 
+     - 
+     - 3,821.8 cells
+   * - top-grt-1
+     - top, tiles counted as blocks by the global router
+     - before a10cb3c
+     - global route, stopped in its overflow iterations
+     - 24,863
+     - 
+     - 
+     - 
+     - 135,847 (5 iterations)
+     - 
+     - 
+   * - top-grt-2
+     - top, tiles counted as plain cells while the grid is set up
+     - a10cb3c
+     - global route and repair
+     - 24,820
+     - -21.8
+     - -273.0
+     - -2.5
+     - 0 (16.1% used, M7 19.8%)
+     - 
+     - 3,840.5 cells
+
 Records:
 
 * ``tile_trial_synthesis.rst``: the delimiter length from the trial synthesis
 * ``tile_placement.rst``: the scan enable tree and the tile grid's IR estimate
 * ``tile_route.rst``: the tile's clock tree and routing
 * ``top_placement.rst``: the top's first placement and floorplan IR estimate
+* ``tile_signoff.rst``: the tile's two whole sign-off runs
+* ``top_clock_tree.rst``: the top's clock structure, and the global router's view of the tiles
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).

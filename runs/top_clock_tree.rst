@@ -91,3 +91,34 @@ SRAM model asks 50 ps of hold at every corner) and on band-to-tile paths at
 the fast corner, where the tiles' clock is balanced to the band only at the
 slow corner. The insertion of 684 ps at the slow corner is long, because the
 band waits for the last tile's pin plus the tile's own insertion.
+
+Global route
+============
+
+The first global route of run top-cts-3's database did not converge. Its
+congestion report put almost all of the overflow on M3 and M5 over the tiles,
+in cells of no capacity::
+
+    M3              760750        358589           47.14%             0 /  4 / 114486
+    M5              604954        150446           24.87%             0 /  3 / 16768
+    M7              586812         45131            7.69%             0 /  4 / 733
+    Total          3875092        947851           24.46%             9 / 15 / 135847
+
+The tile's abstract blocks M1 to M6 only, yet the router reported 661,718 M7
+resources, a quarter of the layer. With the tile instances removed it reported
+2,294,555, and with the tile master typed as a plain cell 2,294,555 as well,
+so the router takes every layer over a block as blocked, not only those of
+its obstructions. The global routing and ECO stages now type the crossed
+blocks (``blocks_crossed``) as plain cells until the router's grid is set up,
+and back as blocks before anything else reads them. The M7 straps were also
+narrowed from 0.544 to 0.288 um, since a 0.544 um strap left its routing-cell
+column over a tile with no track. Run top-grt-2 then routed with no overflow
+after two extra iterations::
+
+    M7             1564511        309280           19.77%             0 /  0 /  0
+    Total          4881210        784759           16.08%             0 /  0 /  0
+
+After repair on the routed estimates setup is -21.8 ps (TNS -273 ps) and hold
+-2.5 ps. The worst setup path runs from ``mac_rpt_ready`` to a report-collector
+output register whose clock comes 103 ps before the band's mean, so the band's
+tree still spreads too far for the port registers.
