@@ -39,7 +39,7 @@ check. Entries marked planned have not been run yet.
      - Reset forces every gate open at both levels, and the gate enable
        register counts in the minimum reset length.
      - ``resets``, four-state reset simulation (``make xcheck``); sign-off
-       gate simulation (planned)
+       gate simulation of the tile (run tile-signoff-2), top's (planned)
    * - R3
      - A profile written with no window open (the normal start-up order) is
        lost because its registers get no clock, and a two-word pattern
@@ -74,7 +74,8 @@ check. Entries marked planned have not been run yet.
      - One ring of 256 entries with read and write pointers, the MAC's ready
        low when full, pointers cleared by core reset, and frame markers a
        fixed lead ahead.
-     - ``ring``; SRAM enable rate from ``peak`` (planned)
+     - ``ring``; SRAM enable rate from ``peak`` (own check, 0.382% on the
+       placed top), on the routed top (planned)
    * - R7
      - Eight SRAMs at 5 mW and the top's logic in a 112 x 106 um band give
        about 3.8 W/mm2 against about 1.8 in the column. Scaled by power
@@ -85,6 +86,7 @@ check. Entries marked planned have not been run yet.
        it, and an IR estimate of both levels at the floorplan before the
        outline is fixed.
      - top floorplan IR estimate, 1.45% against the top's 1.8% (run table);
+       sign-off ``ir`` of the tile, 0.15% against 0.6% (run tile-signoff-2);
        sign-off ``ir`` at the top (planned)
    * - R8
      - At ``L = 32`` with registered terms, the flops, term XORs and adders
@@ -104,8 +106,8 @@ check. Entries marked planned have not been run yet.
      - serious
      - Every port register, the enable register among them, is clocked at
        the mean insertion. The tree balances gated and free-running sinks.
-     - tile CTS run record, sign-off ``clocks`` and ``slack`` at the tile
-       (planned)
+     - sign-off ``clocks`` and ``slack`` at the tile (run tile-signoff-2:
+       port registers within 12.5 ps of the mean, setup +11.2 ps)
    * - S1
      - A grant carries no frame, so on a sparse port a grant written for the
        next frame finds its start still ahead in the current frame and opens
