@@ -13,8 +13,11 @@ interface*. The sizes, clock structure and budgets are derived in
 Hand-off views
 ==============
 
-``make views`` builds the views from the last routed database of each level
-into ``build/views/``. The README states whether that database is signed off.
+``make -f flow/Makefile tile-views`` builds the tile's views from its routed
+database into ``build/bdd_tile/views/``, and the top reads them from there. The
+top's own views, and ``make views``, which collects both levels' views into
+``build/views/``, are not built yet because the top is not routed. The README
+states whether each database is signed off.
 Figures in these views that rest on the abstract SRAM model
 (``fakeram_256x64``, 5 mW each) are estimates.
 
