@@ -120,5 +120,8 @@ after two extra iterations::
 
 After repair on the routed estimates setup is -21.8 ps (TNS -273 ps) and hold
 -2.5 ps. The worst setup path runs from ``mac_rpt_ready`` to a report-collector
-output register whose clock comes 103 ps before the band's mean, so the band's
-tree still spreads too far for the port registers.
+output register whose clock comes 103 ps before the latency that the port's
+input budget is referred to. On the database after the clock tree the band's
+3,558 registers are clocked between 643.9 and 757.2 ps at SS, 672.6 to
+702.2 ps from the 5th to the 95th percentile, around a mean of 687.3 ps; the
+seven chain-end lock-up latches are the only ones more than 47 ps off it.
