@@ -210,7 +210,7 @@ foreach iterm [$scan_enable getITerms] {
     lappend tile_pins $iterm
   }
 }
-set branch [odb::dbInst_create $block [$db findMaster [cell_name $scan_enable_root_buffer $flop_vt]] scan_enable_tiles]
+set branch [odb::dbInst_create $block [$db findMaster [cell_name $scan_enable_root_buffer $flop_vt]] scan_enable_tile_buffer]
 set branch_net [odb::dbNet_create $block scan_enable_tiles]
 [$branch findITerm A] connect $scan_enable
 [$branch findITerm Y] connect $branch_net
