@@ -125,3 +125,17 @@ input budget is referred to. On the database after the clock tree the band's
 3,558 registers are clocked between 643.9 and 757.2 ps at SS, 672.6 to
 702.2 ps from the 5th to the 95th percentile, around a mean of 687.3 ps; the
 seven chain-end lock-up latches are the only ones more than 47 ps off it.
+
+Detailed route
+==============
+
+Detailed routing of run top-grt-2 (6 threads) took 53 minutes for its first
+pass, which ended with 8,360 violations, most of them ``eolKeepOut`` and
+shorts on M2 and metal spacing on M1 to M4::
+
+    [INFO DRT-0199]   Number of violations = 8360.
+    Total wire length = 454732 um.
+    Total wire length on LAYER M7 = 175716 um.
+
+The later passes had not finished when this record was written, and the ECO,
+GDS and the top's sign-off run have not been made.
