@@ -178,6 +178,17 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 0 (16.1% used, M7 19.8%)
      - 
      - 3,840.5 cells
+   * - top-route-1
+     - top, detailed route of top-grt-2
+     - a10cb3c
+     - detailed route, stopped in its second pass
+     - 24,820
+     - 
+     - 
+     - 
+     - 
+     - 8,360 after pass 1, 2,430 at 90% of pass 2
+     - 
 
 Records:
 

@@ -137,5 +137,8 @@ shorts on M2 and metal spacing on M1 to M4::
     Total wire length = 454732 um.
     Total wire length on LAYER M7 = 175716 um.
 
-The later passes had not finished when this record was written, and the ECO,
-GDS and the top's sign-off run have not been made.
+The second pass brought the count down to 2,430 at 90% of the block after
+another 45 minutes, and was then stopped so that the session's work could
+land. The route is to be run again from the next scan stitch, since the
+stitch script has changed since. The ECO, GDS and the top's sign-off run have
+not been made.
