@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 
 export TMPDIR := /tmp
 
-.PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff signoff-tile signoff-top own-checks clean
+.PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff signoff-tile signoff-top own-checks views clean
 
 # ci entry
 test: model-test xcheck bench early plan-check
@@ -54,6 +54,22 @@ signoff-tile: tile-gds tile-views
 signoff-top:
 	$(MAKE) -f flow/top.mk top-gds
 	$(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
+
+# both levels' hand-off views in one folder
+VIEWS := build/views
+views: tile-gds tile-views
+	$(MAKE) -f flow/top.mk top-gds top-views
+	mkdir -p $(VIEWS)/pins
+	cp build/bdd_top/6_final.gds $(VIEWS)/bdd_top.gds
+	cp build/bdd_top/views/bdd_top.lef build/bdd_top/views/bdd_top.v build/bdd_top/views/bdd_top.spef $(VIEWS)/
+	cp build/bdd_top/views/bdd_top_slow.lib build/bdd_top/views/bdd_top_typical.lib build/bdd_top/views/bdd_top_fast.lib $(VIEWS)/
+	cp build/bdd_top/views/bdd_top_func.sdc build/bdd_top/views/bdd_top_shift.sdc $(VIEWS)/
+	cp build/bdd_tile/6_final.gds $(VIEWS)/bdd_tile.gds
+	cp build/bdd_tile/views/bdd_tile.lef build/bdd_tile/views/bdd_tile.v build/bdd_tile/views/bdd_tile.spef $(VIEWS)/
+	cp build/bdd_tile/views/bdd_tile_slow.lib build/bdd_tile/views/bdd_tile_typical.lib build/bdd_tile/views/bdd_tile_fast.lib $(VIEWS)/
+	cp build/bdd_tile/views/bdd_tile_func.sdc build/bdd_tile/views/bdd_tile_shift.sdc $(VIEWS)/
+	cp flow/pins/*.txt $(VIEWS)/pins/
+	@echo "views: $(VIEWS)"
 
 # the project's own checks on the final netlists, and each of them on a planted fault
 own-checks: xcheck checks checks-wrong gatelevel gatelevel-wrong

@@ -2,7 +2,7 @@
 Sisteron-BDD chip integration notes
 ===================================
 
-``bdd_top`` is delivered as a hard macro of about 122 x 770 um with its eight
+``bdd_top`` is delivered as a hard macro of 122.3 x 786.5 um with its eight
 ``bdd_tile`` instances, its eight grant SRAMs and its own M8 and M9 supply
 mesh. It sits between the eight equalizers on its west edge, the eight FEC
 decoders on its east edge, and the MAC and the APB bus on its north edge. The
@@ -13,12 +13,11 @@ interface*. The sizes, clock structure and budgets are derived in
 Hand-off views
 ==============
 
-``make -f flow/Makefile tile-views`` builds the tile's views from its routed
-database into ``build/bdd_tile/views/``, and the top reads them from there. The
-top's own views, and ``make views``, which collects both levels' views into
-``build/views/``, are not built yet because the top is not routed. The README
-states whether each database is signed off.
-Figures in these views that rest on the abstract SRAM model
+``make views`` builds both levels to GDS and collects their hand-off views in
+``build/views/``. The tile's views are written from its routed database into
+``build/bdd_tile/views/``, where the top reads them, and the top's into
+``build/bdd_top/views/``. The README states whether each database is signed
+off. Figures in these views that rest on the abstract SRAM model
 (``fakeram_256x64``, 5 mW each) are estimates.
 
 .. list-table::
@@ -29,33 +28,36 @@ Figures in these views that rest on the abstract SRAM model
      - File
      - Corners or modes
    * - routed GDS of the top with its tiles
-     - ``build/views/bdd_top.gds``
+     - ``bdd_top.gds``
      - 
    * - top abstract
-     - ``build/views/bdd_top.lef``
+     - ``bdd_top.lef``
      - 
    * - top timing model
-     - ``build/views/bdd_top_CORNER.lib``
+     - ``bdd_top_slow.lib``, ``bdd_top_typical.lib``, ``bdd_top_fast.lib``
      - SS, TT, FF
-   * - top netlist
-     - ``build/views/bdd_top.v``
-     - 
-   * - top parasitics
-     - ``build/views/bdd_top_CORNER.spef``
-     - SS, TT, FF
+   * - top netlist and parasitics
+     - ``bdd_top.v``, ``bdd_top.spef``
+     - one extraction
    * - top constraints
-     - ``build/views/bdd_top_MODE.sdc``
+     - ``bdd_top_func.sdc``, ``bdd_top_shift.sdc``
      - ``func``, ``shift``
-   * - tile abstract and timing model
-     - ``build/views/bdd_tile.lef``, ``build/views/bdd_tile_CORNER.lib``
-     - SS, TT, FF
+   * - tile GDS, abstract, netlist and parasitics
+     - ``bdd_tile.gds``, ``bdd_tile.lef``, ``bdd_tile.v``, ``bdd_tile.spef``
+     - 
+   * - tile timing model and constraints
+     - ``bdd_tile_CORNER.lib``, ``bdd_tile_MODE.sdc``
+     - SS, TT, FF; ``func``, ``shift``
    * - pin orders
-     - ``flow/pins/``
+     - ``pins/``, copied from ``flow/pins/``
      - 
    * - standard-cell power at full, partial and idle load
      - ``runs/``
      - 
 
+The constraints are written by the timing engine from ``constraints/`` in one
+session for each mode, with the port budgets as numbers against the tree's
+mean arrival.
 Each Liberty view is written in a session with one corner, from constraints
 without the clock port's driving cell, so it carries neither another corner's
 delays nor that cell's delay twice. The SRAM's own LEF and Liberty are the

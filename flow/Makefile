@@ -34,6 +34,12 @@ define views_stage
 	  flow/views.tcl > $(TILE_BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$(2).log; exit 1; }
 endef
 
+# $(call sdc_view,mode)
+define sdc_view
+	SETTINGS=$(TILE_SETTINGS) BUILD=$(TILE_BUILD) SIGNOFF_MODE=$(1) $(TILE_PIN) $(OPENROAD) -exit -no_init \
+	  flow/sdc_view.tcl > $(TILE_BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$(1).log; exit 1; }
+endef
+
 # $(call openroad_stage,settings,build,script,log)
 define openroad_stage
 	@mkdir -p $(2)/logs
@@ -55,7 +61,7 @@ tile-eco: $(TILE_BUILD)/5_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib \
-  $(TILE_VIEWS)/bdd_tile_power.txt
+  $(TILE_VIEWS)/bdd_tile_power.txt $(TILE_VIEWS)/bdd_tile_func.sdc $(TILE_VIEWS)/bdd_tile_shift.sdc
 
 $(TILE_BUILD)/1_synth.v: $(call content,$(TILE_RTL)) $(call content,$(TILE_SETTINGS)) $(call content,flow/synth.tcl) $(call content,flow/platform.tcl)
 	$(call yosys_stage,$(TILE_SETTINGS),$(TILE_BUILD))
@@ -114,6 +120,9 @@ $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_power.txt &: $(TILE_BU
 
 $(TILE_VIEWS)/bdd_tile_fast.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)
 	$(call views_stage,BC,fast)
+
+$(TILE_VIEWS)/bdd_tile_%.sdc: $(TILE_BUILD)/6_final.odb $(call content,$(TILE_SDC)) $(call content,flow/sdc_view.tcl)
+	$(call sdc_view,$*)
 
 tile-signoff: $(TILE_BUILD)/6_final.gds tile-views
 	$(TILE_PIN) $(SIGNOFF) run signoff/bdd_tile.toml --out build/signoff/bdd_tile -j $(THREADS)

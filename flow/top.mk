@@ -29,6 +29,14 @@ define flow_openroad
 	  || { grep -v STA-1212 $(2)/logs/$(4).log | tail -20; exit 1; }
 endef
 
+TOP_VIEWS := $(TOP_BUILD)/views
+
+# $(call top_views,corner,tag)
+define top_views
+	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) CORNER=$(1) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/views.tcl > $(TOP_BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$(2).log; exit 1; }
+endef
+
 # $(call top_openroad,settings,build,script,log)
 define top_openroad
 	@mkdir -p $(2)/logs
@@ -37,7 +45,7 @@ define top_openroad
 endef
 
 .PHONY: top-synth top-floorplan top-place top-report top-ir top-image top-early top-pins
-.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-sources
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-sources top-views
 
 top-sources: signoff/bdd_top.sources.toml
 
@@ -54,7 +62,7 @@ $(TOP_BUILD)/1_synth.v: $(call content,$(TOP_RTL)) $(call content,$(TOP_SETTINGS
 	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) $(PIN) $(YOSYS) -c flow/synth.tcl > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(call content,$(TOP_PINS)) $(call content,flow/top/floorplan.tcl)
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call content,$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TOP_PINS)) $(call content,flow/top/floorplan.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),floorplan,2_1_floorplan)
 
 # plain flops to scan flops, the tile flow's own step
@@ -100,8 +108,25 @@ $(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(cal
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_eco.odb $(call content,$(TOP_BACK_END)) $(call content,flow/finish.tcl)
 	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),finish,6_final)
 
+# abstract, netlist, parasitics, timing models and constraints of the routed top, one session a corner or mode
+$(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib &: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl)
+	$(call top_views,WC,slow)
+
+$(TOP_VIEWS)/bdd_top_typical.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl)
+	$(call top_views,TC,typical)
+
+$(TOP_VIEWS)/bdd_top_fast.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl)
+	$(call top_views,BC,fast)
+
+$(TOP_VIEWS)/bdd_top_%.sdc: $(TOP_BUILD)/6_final.odb $(call content,$(TOP_SDC)) $(call content,flow/sdc_view.tcl)
+	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) SIGNOFF_MODE=$* $(PIN) $(OPENROAD) -exit -no_init \
+	  flow/sdc_view.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
+
+top-views: $(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib $(TOP_VIEWS)/bdd_top_typical.lib $(TOP_VIEWS)/bdd_top_fast.lib \
+  $(TOP_VIEWS)/bdd_top_func.sdc $(TOP_VIEWS)/bdd_top_shift.sdc
+
 # The technology's LEF paths count from the DEF's folder: from anywhere else the vias are lost.
-$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(TILE_VIEWS)/bdd_tile.lef
+$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(call content,$(TILE_VIEWS)/bdd_tile.lef)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP_BUILD) \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -122,7 +147,7 @@ top-report: $(TOP_BUILD)/3_place.odb $(call content,flow/top/report.tcl)
 signoff/bdd_top.sources.toml $(TOP_BUILD)/bumps.txt &: $(TOP_BUILD)/2_floorplan.odb $(call content,flow/top/bumps.py)
 	$(PYTHON) flow/top/bumps.py $(TOP_BUILD)/grid.txt $(TOP_BUILD) signoff/bdd_top.sources.toml
 
-top-ir: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/bumps.txt $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_power.txt $(call content,flow/top/ir.tcl)
+top-ir: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/bumps.txt $(call content,$(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_power.txt) $(call content,flow/top/ir.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),ir,ir)
 	@cat $(TOP_BUILD)/reports/ir_summary.txt
 

@@ -8,6 +8,11 @@ file mkdir $views
 
 read_db $build/6_final.odb
 read_kit_liberty $corner
+if {[info exists macro_views]} {
+  foreach file [dict get $macro_views $corner] {
+    read_liberty $file
+  }
+}
 
 # The models are written without the input driving cell, because write_timing_model counts
 # its delay into every arc and the top times its own driver again.

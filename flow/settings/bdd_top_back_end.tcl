@@ -7,6 +7,9 @@ set clock_buffers {BUFx4f BUFx8 BUFx12f}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 set sram_clock_reach 25
+set clock_leaf_layer M3
+set clock_leaf_slew_ps 45
+set clock_leaf_rounds 4
 set trunk_buffer BUFx12f
 set branch_buffer BUFx4f
 set trunk_row_height 0.27

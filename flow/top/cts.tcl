@@ -68,12 +68,34 @@ while {[llength $queue]} {
   }
 }
 
+# copy of a leaf's driver, fed from the same net, so that its loads keep the leaf's stage count
+proc leaf_copy {net name} {
+  global block
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$copy findITerm Y] connect $output
+  return $output
+}
+
 # Each SRAM joins the free-running leaf, among those driven from within reach of its clock pin,
 # that clocks most of the registers launching its address, write enable and chip enable, so that
 # those paths see little skew between launch and capture. Its read data has most of a cycle to
 # spare. A leaf from further away would add a long unbuffered wire to the SRAM's clock. Without
-# such a leaf the SRAM takes the nearest register's.
+# such a leaf the SRAM takes the nearest register's. The SRAM's clock pin loads a leaf as much as
+# 25 registers do, so it gets a copy of the leaf's driver to itself.
 set reach [expr {$sram_clock_reach * $micron}]
+set sram_leaves {}
 foreach inst $srams {
   set iterm [$inst findITerm clk]
   set name [$inst getName]
@@ -116,7 +138,8 @@ foreach inst $srams {
     }
   }
   if {$best ne ""} {
-    $iterm connect [$block findNet $best]
+    $iterm connect [leaf_copy [$block findNet $best] clkbuf_sram_[llength $sram_leaves]]
+    lappend sram_leaves $name
     puts [format "cts: %s clock on %s, with %d of its %d launching registers" $name $best \
       [dict get $votes $best] [::tcl::mathop::+ {*}[dict values $votes]]]
     continue
@@ -140,7 +163,8 @@ foreach inst $srams {
   if {$best eq ""} {
     error "no free-running register leaf for $name"
   }
-  $iterm connect $best
+  $iterm connect [leaf_copy $best clkbuf_sram_[llength $sram_leaves]]
+  lappend sram_leaves $name
   puts [format "cts: %s clock on %s, beside %s at %.1f um" $name [$best getName] $best_sink \
     [expr {$best_distance / double($micron)}]]
 }

@@ -202,26 +202,30 @@ if {[llength [$out_net getITerms]]} {
 stitch apb_$apb_chain [port_net scan_in\[$apb_chain\]] $order $out_net
 
 # The tiles take scan_en 40% into the period and lie up to the column's length away, so they get a
-# branch of their own from the port, apart from the band's thousands of scan enable pins.
-set scan_enable [port_net scan_en]
-set tile_pins {}
-foreach iterm [$scan_enable getITerms] {
-  if {[[$iterm getInst] getMaster] eq [$first_tile getMaster]} {
-    lappend tile_pins $iterm
+# branch of their own from the port, apart from the band's thousands of scan enable pins. Their
+# scan_mode pins get one too, apart from the band's SRAM enables.
+foreach {port name} {scan_en scan_enable scan_mode scan_mode} {
+  set port_net [port_net $port]
+  set tile_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getMaster] eq [$first_tile getMaster]} {
+      lappend tile_pins $iterm
+    }
   }
+  set branch [odb::dbInst_create $block [$db findMaster [cell_name $scan_enable_root_buffer $flop_vt]] ${name}_tile_buffer]
+  set branch_net [odb::dbNet_create $block ${name}_tiles]
+  [$branch findITerm A] connect $port_net
+  [$branch findITerm Y] connect $branch_net
+  foreach iterm $tile_pins {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $branch setLocation [$port_box xMin] [expr {[$port_box yMin] - 5 * [$block getDbUnitsPerMicron]}]
+  $branch setPlacementStatus PLACED
+  puts "scan: $port branch to [llength $tile_pins] tile pins"
 }
-set branch [odb::dbInst_create $block [$db findMaster [cell_name $scan_enable_root_buffer $flop_vt]] scan_enable_tile_buffer]
-set branch_net [odb::dbNet_create $block scan_enable_tiles]
-[$branch findITerm A] connect $scan_enable
-[$branch findITerm Y] connect $branch_net
-foreach iterm $tile_pins {
-  $iterm disconnect
-  $iterm connect $branch_net
-}
-set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-$branch setLocation [$port_box xMin] [expr {[$port_box yMin] - 5 * [$block getDbUnitsPerMicron]}]
-$branch setPlacementStatus PLACED
-puts "scan: enable branch to [llength $tile_pins] tile pins"
+set scan_enable [port_net scan_en]
 
 # The resizer buffers a net of this fanout as a chain across the band, so the band's scan enable
 # pins get a tree split into quarters by location, and its nets are left alone by later repair.

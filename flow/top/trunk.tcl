@@ -70,6 +70,89 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+proc move_to_loads {inst} {
+  set x 0
+  set y 0
+  set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {$iterm getInst}] $inst]
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+}
+
+# long leaves
+# The router keeps nets that reach registers on the lower layers, so leaves are judged at the
+# resistance of M3 rather than of the tree's own layer. A leaf whose sinks (registers, clock gates
+# and SRAMs) see too slow an edge hands half of its sinks, split along its longer side, to a copy
+# of its driver, and each of the two drivers moves to the centre of its own sinks.
+set_wire_rc -clock -layer $clock_leaf_layer
+set splits 0
+for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::find_delays
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      incr loads
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || $loads < 2 || ![llength $sinks]} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set worst 0
+    foreach sink $sinks {
+      set pin [get_pins [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_leaf_slew_ps} {
+      lappend slow $net
+    }
+  }
+  if {![llength $slow]} break
+  foreach net $slow {
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set placed {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend placed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set half [expr {[llength $placed] / 2}]
+    set copy [new_buffer clkbuf_split_$splits [[$driver getMaster] getName] [[$driver findITerm A] getNet]]
+    set output [[$copy findITerm Y] getNet]
+    foreach iterm [lmap entry [lrange $placed $half end] {lindex $entry 1}] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    move_to_loads $driver
+    move_to_loads $copy
+    incr splits
+  }
+  puts "cts: round $round split [llength $slow] leaves over $clock_leaf_slew_ps ps"
+}
+if {$round == $clock_leaf_rounds} {
+  error "leaves still over $clock_leaf_slew_ps ps after $clock_leaf_rounds rounds"
+}
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+puts "cts: $splits leaf copies"
+
 # clock arrivals at the slow corner, {band mean} {tile name {pin arrival}}
 proc arrivals {} {
   global tile_cell
