@@ -6,11 +6,6 @@ set_thread_count $::env(THREADS)
 
 read_db $build/4_cts.odb
 
-# Pin access is found while the blocks are still blocks: access points found for them as plain
-# cells crash the detailed router when it writes its own back.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-pin_access
-
 # The global router takes every layer over a block as blocked, even where the block's abstract
 # leaves it free, so the blocks that signals must cross count as plain cells until its grid is
 # set up. Their obstructions still block the layers that they name.
@@ -33,6 +28,7 @@ dict for {layer adjustment} $route_adjustment {
 }
 
 # route
+pin_access
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion.rpt -verbose
 foreach master $crossed { $master setType BLOCK }
 estimate_parasitics -global_routing

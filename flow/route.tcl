@@ -9,6 +9,24 @@ if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
 
+# Access points that the global route found for the blocks as plain cells are dropped, since the
+# detailed router crashes when it writes its own over them.
+if {[info exists blocks_crossed]} {
+  set block [ord::get_db_block]
+  foreach name $blocks_crossed {
+    set master [[ord::get_db] findMaster $name]
+    set patterns {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $master} {
+        lappend patterns [$inst getPinAccessIdx]
+      }
+    }
+    foreach pattern [lsort -unique -integer $patterns] {
+      $master clearPinAccess $pattern
+    }
+  }
+}
+
 detailed_route -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/route_maze.log \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
