@@ -27,6 +27,61 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each band chain ends in a lock-up latch, open while the clock is low, so that the first tile's chain takes the bit half a period later"
 
+# fields that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "APB accesses are word aligned, and the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the slave takes a transfer from apb_sel alone, in its setup phase, so the access phase's enable adds nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_gnt_data[3]", "mac_gnt_data[4]", "mac_gnt_data[5]", "mac_gnt_data[6]", "mac_gnt_data[7]",
+         "mac_gnt_data[10]", "mac_gnt_data[11]", "mac_gnt_data[14]", "mac_gnt_data[15]",
+         "mac_gnt_data[33]", "mac_gnt_data[34]", "mac_gnt_data[35]", "mac_gnt_data[36]", "mac_gnt_data[37]",
+         "mac_gnt_data[38]", "mac_gnt_data[39]", "mac_gnt_data[40]",
+         "mac_gnt_data[58]", "mac_gnt_data[59]", "mac_gnt_data[60]", "mac_gnt_data[61]", "mac_gnt_data[62]",
+         "mac_gnt_data[63]"]
+reason = "a grant word carries port, frame number, profile, start word and length, and its other bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["mac_rpt_data[3]", "mac_rpt_data[4]", "mac_rpt_data[5]", "mac_rpt_data[6]", "mac_rpt_data[7]",
+         "mac_rpt_data[53]", "mac_rpt_data[54]", "mac_rpt_data[55]", "mac_rpt_data[56]", "mac_rpt_data[57]",
+         "mac_rpt_data[58]", "mac_rpt_data[59]", "mac_rpt_data[60]", "mac_rpt_data[61]", "mac_rpt_data[62]",
+         "mac_rpt_data[63]"]
+reason = "a report word carries the port in bits 2:0 and the tile's hit word in bits 52:8, and its other bits are zero"
+
+# APB and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_bridge.acknowledge"]
+reason = "the APB slave and the core bridge exchange a four-phase request and acknowledge, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_addr", "u_apb_slave.request_write", "u_apb_slave.request_wdata"]
+reason = "the slave holds address, direction and write data from before it raises the request, and the bridge loads them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
+reason = "the bridge holds read data and error from before it raises the acknowledge, and the slave loads them on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset is synchronised into both clocks, so that either one alone holds both sides of the bridge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.hit_data[41]"]
+reason = "the tile holds bit 41 of its hit word at 0 at a delimiter length of 24, so its timing model has no clock arc for it and the register that takes it never changes"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
