@@ -17,10 +17,10 @@ sdc = ["constraints/bdd_top.sdc"]
 
 # scan, stitched after placement
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "bdd_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the band's chains, their lock-up latches and the scan-enable tree are stitched after global placement, and the tile chains are joined behind them"
+reason = "the band's chains, their lock-up latches and the scan-enable tree are stitched after global placement, and the tile chains are joined behind them; a tile reads its scan_in pins only while scan_en is high, so those pins, now driven by the band's chains, are held in the comparison"
 
 [[allow]]
 what = "latch"
