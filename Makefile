@@ -39,6 +39,13 @@ TILE_GROUPS := "metric=u_detector\.u_metric" "correlator=u_detector\.g_phase" "e
 runs/bdd_tile_place.png: build/bdd_tile/3_place.odb flow/module_map.py
 	$(PYTHON) flow/module_map.py build/bdd_tile/3_place.def $@ 600 $(TILE_GROUPS)
 
+# routed layouts, signal layers only
+runs/bdd_tile_route.png: build/bdd_tile/6_final.gds flow/gds_image.py
+	$(PYTHON) flow/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 600 M2 M3 M4 M5 M6
+
+runs/bdd_top_route.png: build/bdd_top/6_final.gds flow/gds_image.py
+	$(PYTHON) flow/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 300 M2 M3 M4 M5 M6 M7
+
 # Every level from its sources to GDS, sign-off of each, then the project's own checks. It takes
 # hours. Each part runs even when an earlier one fails, and the target fails if any did.
 signoff:

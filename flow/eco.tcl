@@ -99,6 +99,14 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+# as in routing, the blocks' access points from the plain-cell view go before the router writes its own
+foreach master $crossed {
+  set patterns [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $master ? [$inst getPinAccessIdx] : -1}}]
+  foreach pattern [lsearch -all -inline -not [lsort -unique -integer $patterns] -1] {
+    $master clearPinAccess $pattern
+  }
+}
+
 detailed_route -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter $route_end_iteration -verbose 1
 if {![design_is_routed]} {

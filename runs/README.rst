@@ -189,6 +189,72 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 8,360 after pass 1, 2,430 at 90% of pass 2
      - 
+   * - top-route-2
+     - top, detailed route of top-grt-2 for two passes, to locate violations
+     - a10cb3c
+     - detailed route, crashed writing access points
+     - 24,820
+     - 
+     - 
+     - 
+     - 
+     - 8,355 after pass 1, 989 after pass 2 (940 in the band)
+     - 
+   * - top-cts-4a
+     - top, builder clusters of 8
+     - 8edf4b9 with a setting changed
+     - clock tree and global route
+     - 24,741
+     - -45.2
+     - -1,561.1
+     - -2.4
+     - 0
+     - 
+     - 3,842.2 cells
+   * - top-grt-3
+     - top, split clock leaves, SRAM clock drivers, scan_mode tile branch
+     - 0f7752a
+     - global route and repair
+     - 24,613
+     - -5.1
+     - -21.8
+     - -1.4
+     - 0
+     - 
+     - 3,829.0 cells
+   * - top-route-3
+     - top, detailed route of top-grt-3 at 12 threads
+     - 0f7752a
+     - detailed route
+     - 24,613
+     - -46.6 (flow's own, extracted)
+     - -533.9
+     - +3.0
+     - 
+     - 0 router violations after 14 passes (99 minutes)
+     - 3,829.0 cells
+   * - top-eco-1
+     - top, ECO on top-route-3
+     - 0f7752a
+     - ECO, stopped in its detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 638 at 30% of its first pass
+     - 
+   * - top-signoff-0
+     - top, whole sign-off of top-route-3 finished without its ECO
+     - this landing
+     - sign-off: FAIL (ir, drc, slack, electrical, constrained)
+     - 24,613 and fill
+     - -46.6
+     - -533.9
+     - -39.5 (shift, FF)
+     - 
+     - 1 deck marker in 206 of 1,027 windows
+     - 3,838.8 cells
 
 Records:
 
@@ -197,7 +263,12 @@ Records:
 * ``tile_route.rst``: the tile's clock tree and routing
 * ``top_placement.rst``: the top's first placement and floorplan IR estimate
 * ``tile_signoff.rst``: the tile's two whole sign-off runs
-* ``top_clock_tree.rst``: the top's clock structure, and the global router's view of the tiles
+* ``top_clock_tree.rst``: the top's clock structure, its clock pin slew, and the global router's view of the tiles
+* ``top_route.rst``: the top's detailed routes, where their violations lie, the router's crash and the ECO
+* ``top_signoff.rst``: the first whole sign-off run of the routed top, and the own checks on it
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
+``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
+(the GDS of run top-signoff-0) show the routed layouts on M2 to M7, drawn by
+``flow/gds_image.py``.

@@ -126,19 +126,40 @@ input budget is referred to. On the database after the clock tree the band's
 702.2 ps from the 5th to the 95th percentile, around a mean of 687.3 ps; the
 seven chain-end lock-up latches are the only ones more than 47 ps off it.
 
+Clock pin slew
+==============
+
+After global routing of run top-grt-2 the flow read a clock pin slew of
+174.9 ps at SS, against the 60 ps that sign-off allows at typical. At typical
+the worst leaves were those of the report collector's gated hold registers::
+
+    171.8 clknet_2_1_0_u_report_collector.g_hold[6].u_gate.gated_clk  fanout 13  box 40.2 x 54.0 um
+    139.2 clknet_2_0_0_u_report_collector.g_hold[4].u_gate.gated_clk  fanout 17  box 20.2 x 51.8 um
+
+Their registers lie on both sides of an SRAM column, and the builder had
+placed the leaf buffer on the SRAMs' edge up to 40 um from its sinks. The
+global router also keeps every clock net that reaches a register on the
+signal layers (its clock layer range applies only to nets without register
+pins), so these leaves run on M2 and M3 at two to three times the resistance
+that the tree was estimated with. A fakeram clock pin of 25 fF on a BUFx8 leaf
+read 60 ps as well.
+
+A builder run with clusters of 8 instead of 16 (run top-cts-4a) still read
+128.7 ps and lost 35 ps of setup. The trunk stage now splits the slow leaves
+instead: after the builder, each leaf whose registers, clock gates or SRAM
+see more than 45 ps at SS with M3's resistance hands half of its sinks, cut
+along its longer side, to a copy of its driver, and both drivers move to the
+centre of their own sinks. The copy keeps the stage count, so the band's
+balance holds. Each SRAM also gets a copy of its leaf's driver to itself. One
+round split 11 leaves, and the largest clock pin slew after global routing
+fell to 66.2 ps at SS (run top-grt-3).
+
+In the first version the slews read the same after every split. Moving and
+reconnecting cells in the builder's session left the timing graph's slews as
+they were, so the split runs in the trunk's session, which reads the database
+afresh and updates the delays before each round.
+
 Detailed route
 ==============
 
-Detailed routing of run top-grt-2 (6 threads) took 53 minutes for its first
-pass, which ended with 8,360 violations, most of them ``eolKeepOut`` and
-shorts on M2 and metal spacing on M1 to M4::
-
-    [INFO DRT-0199]   Number of violations = 8360.
-    Total wire length = 454732 um.
-    Total wire length on LAYER M7 = 175716 um.
-
-The second pass brought the count down to 2,430 at 90% of the block after
-another 45 minutes, and was then stopped so that the session's work could
-land. The route is to be run again from the next scan stitch, since the
-stitch script has changed since. The ECO, GDS and the top's sign-off run have
-not been made.
+The detailed routes are recorded in ``top_route.rst``.
