@@ -67,6 +67,8 @@ The own checks on the same database:
      - peak 160.06 mW, idle 13.11 mW (8.19%), partial 48.66 mW (30.40%, over
        the 30% limit); the top's clock tree puts 12.73 mW of clock power into
        the partial load
+   * - SRAM enable rate
+     - 0.382% of cycles for each grant SRAM at full load
    * - scan shift
      - passes through all 9 chains
    * - SLVT share
