@@ -3,7 +3,12 @@ source $::env(SETTINGS)
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/5_eco.odb
+# the top finishes from its threshold swaps, which follow the eco
+set input 5_eco.odb
+if {[info exists ::env(FINISH_INPUT)]} {
+  set input $::env(FINISH_INPUT)
+}
+read_db $build/$input
 
 # fill, in each threshold flavour for its implant
 filler_placement [concat {*}[lmap vt {LVT RVT SLVT} {lmap base $fill_cells {cell_name $base $vt}}]]

@@ -86,7 +86,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(call content,flow/t
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
-top-eco: $(TOP_BUILD)/5_eco.odb
+top-eco: $(TOP_BUILD)/5_swap.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -102,11 +102,17 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END))
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef &: $(TOP_BUILD)/5_1_grt.odb $(call content,$(TOP_BACK_END)) $(call content,flow/route.tcl)
 	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),route,5_2_route)
 
-$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(call content,$(TOP_BACK_END)) \
+$(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef &: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(call content,$(TOP_BACK_END)) \
   $(call content,flow/settings/bdd_top_eco.tcl flow/top/eco.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),eco,5_3_eco)
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_eco.odb $(call content,$(TOP_BACK_END)) $(call content,flow/finish.tcl)
+$(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef \
+  $(call content,flow/settings/bdd_top_eco.tcl flow/settings/bdd_top_swap.tcl flow/top/eco_swap.tcl)
+	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),eco_swap,5_4_swap)
+
+# the top's finish starts from its threshold swaps
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: export FINISH_INPUT := 5_swap.odb
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_swap.odb $(call content,$(TOP_BACK_END)) $(call content,flow/finish.tcl)
 	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),finish,6_final)
 
 # abstract, netlist, parasitics, timing models and constraints of the routed top, one session a corner or mode

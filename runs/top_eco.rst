@@ -289,14 +289,69 @@ one of them (``_14703_``) a driver that the placement-estimate repair was
 meant to catch; a hold miss of 0.2 ps is new.
 
 Whole sign-off of this database (run top-signoff-2, finished by the flow and
-streamed to GDS) was started when the stage ended and had not finished when
-this was written. Its timing reports, already written then, read in ``func``
+streamed to GDS) read in ``func``
 at SS setup -4.2 ps at one endpoint, ``u_apb_bridge.access_addr[1]`` to
 ``u_apb_bridge.response_rdata[17]`` in the APB bridge, not the configuration
 bus; ``shift`` setup passes; hold passes in both modes at every corner, worst
 +0.2 ps at TT and +1.2 ps at FF; the slew report lists ``_14641_/Y`` at
-376.8 ps against 320 ps among its violators. The run's verdict, its other
-checks and its record are not known here.
+376.8 ps against 320 ps among its violators. The whole run ended SIGNOFF
+OPEN on those two checks alone (``top_signoff.rst``).
+
+Threshold swaps (run top-eco-5)
+===============================
+
+Run top-signoff-2 judged top-eco-4 OPEN on two checks (``top_signoff.rst``):
+setup -4.2 ps at one APB bridge endpoint and two slews on tile 1's
+``grant_data`` drivers. Another ECO round with buffers would have cost a full
+detailed route again, so the last stage changes only threshold flavours. An
+ASAP7 cell has the same outline and pins in all three flavours, so a swap
+leaves every wire as it is, and only the GDS and the extraction are made
+again.
+
+``flow/top/eco_swap.tcl`` (settings in ``flow/settings/bdd_top_swap.tcl``)
+reads ``5_eco.odb`` and the ECO's extraction at SS, TT and FF at once, since
+top-signoff-2's thinnest hold was at TT, and then:
+
+* on each setup path under +15 ps, moves the slowest cell that is not SLVT
+  to SLVT;
+* on each hold path under +5 ps, with the scan ports free, moves the cell
+  with the most setup slack (at least 40 ps) to the next slower flavour;
+* moves the driver of every pin over 90% of the slew limit to SLVT.
+
+The path at -4.2 ps runs from ``u_apb_bridge.access_addr[1]`` through an
+address decode fanout, two LVT buffers of which took 105 and 100 ps at SS on
+26 and 44 fF. Run top-eco-5 swapped nine cells::
+
+    eco: setup round 0, 1 cells to SLVT, worst setup 13.0 ps
+    eco: setup round 1, 1 cells to SLVT, worst setup 18.1 ps
+    eco: hold round 0, 12 paths under 5.0 ps, 4 cells slower, worst hold 3.0 ps, worst setup 18.1 ps
+    eco: hold round 1, 10 paths under 5.0 ps, 1 cells slower, worst hold 3.4 ps, worst setup 18.1 ps
+    eco: swap _14641_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL slew
+    eco: swap _14703_ INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL slew
+    eco: worst setup 18.1 ps, worst hold 3.4 ps (scan ports free), 0 slew violations
+
+The hold paths under 5 ps all start at ``mac_rpt_ready``, whose input
+buffers were SLVT; after two rounds no cell on them had 40 ps of setup slack
+left to give, so the hold target was not reached. The slew at ``_14641_/Y``
+went from 376.8 ps to 265.2 ps at SS on the same extraction. The stage takes
+about four minutes at two threads; ``flow/finish.tcl`` now starts the top
+from ``5_swap.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own extraction)
+     - top-eco-4
+     - top-eco-5
+   * - worst setup, SS
+     - -4.2 ps
+     - +18.1 ps
+   * - worst hold, SS to FF, scan ports free
+     - -0.2 ps
+     - +3.4 ps
+   * - slew violations
+     - 2
+     - 0
 
 Build state
 ===========

@@ -158,3 +158,28 @@ to 30.41%. Taking X mW off the constant part gives (48.67 - X) / (160.07 -
 X), which meets 30% from X = 0.93 mW. The top's clock-tree buffers and the
 grant rings' registers run in every load; gating them, or a lighter band
 tree, is an RTL or clock-tree change and was not made here.
+
+Third run: the bus on M7
+========================
+
+Run top-signoff-2 judged ``6_final`` of ECO run top-eco-4 (``top_eco.rst``),
+whose stage takes the configuration bus to M7 over the tiles, with the same
+command. It took 48 minutes at ``-j 10``, 48 of them in DRC::
+
+    OPEN  electrical   11 of 13 items passed, 200 s
+            fail slew/func/SS: 2 pins over; worst _14641_/Y 0.3768 ns (at most 0.32), _14703_/Y 0.3723 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 218 s
+            fail setup/func/SS: -0.00416 ns (at least 0), u_apb_bridge.access_addr[1]$_DFFE_PP_/QN to u_apb_bridge.response_rdata[17]$_SDFFE_PN0P_/D; 1 of 9095 endpoints miss, by 0.00416 ns in all
+    PASS  ir           2 of 2 items passed, 1101 s
+    PASS  drc          3 of 3 items passed, 2853 s
+    figures: ... cell_area_um2=3847.4 wire_length_um=4.3827e+05 power_mw=223.12 ... setup_slack_ns=-0.00416 hold_slack_ns=0.000204 ...
+    SIGNOFF OPEN bdd_top (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, record
+
+The bus now passes. What stayed open was one APB bridge endpoint at -4.2 ps
+and the two ``grant_data`` driver slews, the figures that the flow's own
+extraction had given. Hold passes in both modes, at +0.2 ps at TT on the
+paths from ``mac_rpt_ready`` into the report collector, +1.2 ps at FF and
++2.8 ps at SS. Own flat timing of the same database read func setup -4.2 ps
+at SS (TNS -6.9 ps); the SLVT share and layout summary passed. The
+gate-level checks were stopped before they ended, since the threshold swaps
+that followed (run top-eco-5) changed the netlist.

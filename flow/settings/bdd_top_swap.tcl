@@ -1,0 +1,14 @@
+# threshold swaps on the routed top (flow/top/eco_swap.tcl)
+# All three corners are loaded, since the thinnest hold of run top-signoff-2 was at TT
+# (+0.2 ps on mac_rpt_ready's paths, +1.2 ps at FF).
+set eco_swap_corners {slow WC typical TC fast BC}
+set eco_swap_rounds 10
+set eco_swap_setup_target_ps 15
+
+# Paths into a tile get more, since flat timing with the tiles' netlists and parasitics read
+# grant_data[35] into tile 7 at -2.8 ps where the tile's timing model gave +33.9 ps (run top-eco-5).
+set eco_swap_block_setup_target_ps 45
+set eco_swap_hold_target_ps 5
+
+# a cell is slowed for hold only where its own setup slack exceeds this
+set eco_swap_hold_setup_floor_ps 40

@@ -1,0 +1,169 @@
+# threshold swaps on the routed top: each cell keeps its footprint and pins, so no wire changes
+source flow/platform.tcl
+source flow/summary.tcl
+source $::env(SETTINGS)
+source flow/settings/bdd_top_eco.tcl
+source flow/settings/bdd_top_swap.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+read_db $build/5_eco.odb
+read_kit_corners $eco_swap_corners
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+foreach corner [dict keys $eco_swap_corners] {
+  read_spef -corner $corner $build/reports/eco.spef
+}
+set scan_ports [get_ports {scan_en scan_mode}]
+write_summary 5_4_0_eco
+set limit [sta::max_slew_check_limit]
+
+proc vt_twin {master vt} {
+  global vt_tag
+  regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_[dict get $vt_tag $vt]" name
+  return $name
+}
+
+proc vt_of {master} {
+  global vt_tag
+  regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag
+  dict for {vt name} $vt_tag {
+    if {$name eq $tag} { return $vt }
+  }
+  error "eco: $master has no threshold flavour"
+}
+
+set swaps {}
+proc swap_cell {cell vt reason} {
+  global swaps
+  set master [get_property $cell ref_name]
+  set twin [vt_twin $master $vt]
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  lappend swaps [list [get_full_name $cell] $master $twin $reason]
+}
+
+# the cells of a path's data arc, with their delays, registers left out
+proc path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} {
+        lappend cells [list $cell [expr {$arrival - $previous}] $pin]
+      }
+    }
+    set previous $arrival
+  }
+  return $cells
+}
+
+proc worst_hold {} {
+  global scan_ports
+  unset_case_analysis $scan_ports
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 $scan_ports
+  return $slack
+}
+
+# setup: on each path under its target, the slowest cell that is not yet SLVT goes to SLVT
+set block_masters [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
+proc setup_target {path} {
+  global block_masters eco_swap_setup_target_ps eco_swap_block_setup_target_ps
+  set inst [sta::sta_to_db_inst [get_cells -quiet -of_objects [get_property $path endpoint]]]
+  if {$inst ne "NULL" && [lsearch -exact $block_masters [$inst getMaster]] >= 0} {
+    return $eco_swap_block_setup_target_ps
+  }
+  return $eco_swap_setup_target_ps
+}
+
+for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+  set picked [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max [expr {max($eco_swap_setup_target_ps, $eco_swap_block_setup_target_ps)}]] {
+    if {[get_property $path slack] >= [setup_target $path]} continue
+    set best ""
+    set best_delay 0
+    foreach item [path_cells $path] {
+      lassign $item cell delay
+      if {[vt_of [get_property $cell ref_name]] ne "SLVT" && $delay > $best_delay} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    if {$best ne ""} {
+      dict set picked [get_full_name $best] $best
+    }
+  }
+  if {[dict size $picked] == 0} break
+  dict for {name cell} $picked {
+    swap_cell $cell SLVT setup
+  }
+  puts [format "eco: setup round %d, %d cells to SLVT, worst setup %.1f ps" $round [dict size $picked] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# hold, with the scan ports free as in the eco's hold repair: on each path under the target, the cell
+# with the most setup slack goes to the next slower flavour, and back if setup then drops under its target
+set slower {SLVT LVT LVT RVT}
+for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+  unset_case_analysis $scan_ports
+  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+               -slack_max $eco_swap_hold_target_ps]
+  # each path's cells are read out before any slack query, which can free the paths' data
+  set path_items [lmap path $paths {path_cells $path}]
+  set picked [dict create]
+  foreach items $path_items {
+    set best ""
+    set best_setup $eco_swap_hold_setup_floor_ps
+    foreach item $items {
+      lassign $item cell delay pin
+      if {![dict exists $slower [vt_of [get_property $cell ref_name]]]} continue
+      set setup [sta::time_sta_ui [get_property $pin slack_max]]
+      if {$setup > $best_setup} {
+        set best $cell
+        set best_setup $setup
+      }
+    }
+    if {$best ne ""} {
+      dict set picked [get_full_name $best] $best
+    }
+  }
+  set_case_analysis 0 $scan_ports
+  if {[dict size $picked] == 0} break
+  dict for {name cell} $picked {
+    swap_cell $cell [dict get $slower [vt_of [get_property $cell ref_name]]] hold
+  }
+  puts [format "eco: hold round %d, %d paths under %.1f ps, %d cells slower, worst hold %.1f ps, worst setup %.1f ps" \
+    $round [llength $path_items] $eco_swap_hold_target_ps [dict size $picked] [worst_hold] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
+# slew: the driver of each pin over the limit less the margin goes to SLVT
+set ceiling [expr {$limit * (1.0 - $eco_slew_margin_pct / 100.0)}]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[catch {vt_of $master} vt] || $vt eq "SLVT"} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $ceiling} {
+      swap_cell $cell SLVT slew
+      break
+    }
+  }
+}
+
+foreach swap $swaps {
+  puts "eco: swap [join $swap { }]"
+}
+puts "eco: [llength $swaps] cells swapped"
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps (scan ports free), %d slew violations" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold] [sta::max_slew_violation_count]]
+write_db $build/5_swap.odb
+write_summary 5_swap
+report_checks -path_delay max -fields {slew capacitance} -digits 1 > $build/reports/swap_setup.txt
+report_checks -path_delay min -fields {slew capacitance} -digits 1 > $build/reports/swap_hold.txt
