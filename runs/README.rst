@@ -322,16 +322,60 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 0 router violations after 55 passes
      - 3,837.6 cells
    * - top-signoff-2
-     - top, whole sign-off of top-eco-4 finished by the flow (started, not finished when this landed)
+     - top, whole sign-off of top-eco-4 finished by the flow
      - 54e9b74
-     - sign-off running; its timing reports only
+     - sign-off: OPEN (slack, electrical), 28 passed
      - 24,668 and fill
      - -4.2 (one APB bridge endpoint)
-     - 
+     - -4.2
      - +0.2 (TT), both modes passing
      - 
-     - not known
+     - deck clean in 206 of 1,027 windows
+     - 3,847.4 cells
+   * - top-eco-5
+     - top, threshold swaps on top-eco-4 (9 cells)
+     - 5fa086a, with a 15 ps setup target for every path
+     - threshold swaps, no wire changed
+     - 24,668
+     - +18.1 (flow's own, extracted)
+     - 0
+     - +3.4 (SS to FF, scan ports free)
      - 
+     - 
+     - 3,837.6 cells
+   * - top-signoff-3
+     - top, whole sign-off of top-eco-5 finished by the flow
+     - 5fa086a, as top-eco-5
+     - sign-off: PASS, 30 passed
+     - 24,668 and fill
+     - +18.1
+     - 0
+     - +4.8 (FF)
+     - 
+     - deck clean in 206 of 1,027 windows
+     - 3,847.4 cells
+   * - top-eco-6
+     - top, threshold swaps on top-eco-4 with a 45 ps target into the tiles (12 cells)
+     - this landing
+     - threshold swaps, no wire changed
+     - 24,668
+     - +18.1 (flow's own, extracted)
+     - 0
+     - +3.4 (SS to FF, scan ports free)
+     - 
+     - 
+     - 3,837.6 cells
+   * - top-signoff-4
+     - top, whole sign-off of top-eco-6 finished by the flow
+     - this landing
+     - sign-off: PASS, 30 passed
+     - 24,668 and fill
+     - +18.1
+     - 0
+     - +4.8 (FF)
+     - 
+     - deck clean in 206 of 1,027 windows
+     - 3,847.4 cells
 
 Records:
 
@@ -349,5 +393,5 @@ Records:
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
 ``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-signoff-1) show the routed layouts on M2 to M7, drawn by
+(the GDS of run top-signoff-4) show the routed layouts on M2 to M7, drawn by
 ``flow/gds_image.py``.

@@ -24,11 +24,11 @@ bdd_top,core_area_um2,94197.3
 bdd_top,die_area_um2,96155.6
 bdd_top,excepted_endpoints,514
 bdd_top,exceptions,9
-bdd_top,hold_slack_ns,0.000204
+bdd_top,hold_slack_ns,0.004833
 bdd_top,max_delays_ns,10.9412
 bdd_top,period_ns,0.9412
 bdd_top,power_mw,223.124
-bdd_top,setup_slack_ns,-0.00416
+bdd_top,setup_slack_ns,0.018059
 bdd_top,synth_cells,14455
 bdd_top,timed_endpoints,23595
 bdd_top,wire_length_um,438272

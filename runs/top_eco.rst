@@ -353,6 +353,22 @@ from ``5_swap.odb``.
      - 2
      - 0
 
+Run top-eco-6 is the same stage with a second setup target for paths that
+end at a tile's pin: 45 ps on the tiles' timing models, because own flat
+timing of top-eco-5 read ``grant_data[35]`` into tile 7 at -2.8 ps where the
+model gave +33.9 ps. Three more buffers on the two paths under that target
+went to SLVT::
+
+    eco: setup round 0, 4 cells to SLVT, worst setup 13.0 ps
+    eco: swap wire12644 BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL setup
+    eco: swap wire12511 BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL setup
+    eco: swap _13787_ INVx4_ASAP7_75t_R INVx4_ASAP7_75t_SL setup
+    eco: 12 cells swapped
+
+On the models, ``grant_data[35]`` into tile 7 went from +33.9 to +53.3 ps and
+``cfg_data[22]`` from +33.3 to +56.2 ps; no path into a tile is left under
+40 ps. The rest is as in top-eco-5.
+
 Build state
 ===========
 

@@ -183,3 +183,89 @@ paths from ``mac_rpt_ready`` into the report collector, +1.2 ps at FF and
 at SS (TNS -6.9 ps); the SLVT share and layout summary passed. The
 gate-level checks were stopped before they ended, since the threshold swaps
 that followed (run top-eco-5) changed the netlist.
+
+Fourth run: threshold swaps
+===========================
+
+Run top-signoff-3 judged ``6_final`` of run top-eco-5, the ECO'd database of
+top-eco-4 with nine cells swapped to another threshold flavour
+(``top_eco.rst``), with the pending rows for slack and electrical removed
+beforehand. It took 54 minutes at ``-j 10``, 44 of them in DRC::
+
+    PASS  electrical   13 of 13 items passed, 150 s
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  clocks       16 of 16 items passed, 810 s
+    PASS  ir           2 of 2 items passed, 955 s
+    PASS  drc          3 of 3 items passed, 2651 s
+    figures: ... cell_area_um2=3847.4 wire_length_um=4.3827e+05 power_mw=223.12 ... setup_slack_ns=0.018059 hold_slack_ns=0.004833 ...
+    SIGNOFF PASS bdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-2
+     - top-signoff-3
+   * - setup, func SS
+     - -4.2 ps
+     - +18.1 ps
+   * - setup, shift SS
+     - passes
+     - +148.1 ps
+   * - hold, worst of both modes (TT / FF / SS)
+     - +0.2 ps (TT)
+     - +7.1 / +4.8 / +13.7 ps
+   * - slew violations at SS
+     - 2
+     - 0
+   * - IR drop, worst rail
+     - VSS 1.26%
+     - VSS 1.26% (8.85 mV)
+   * - clock skew / port skew / clock pin slew
+     - 
+     - 119.9 ps / 43.7 ps / 45.2 ps
+
+Own flat timing of the same database (both netlists, each SPEF) read func
+setup -2.8 ps at SS at one endpoint, ``g_port[7].u_sequencer.grant_data[35]``
+into tile 7's ``u_grant_queue.data_pin[35]``, where the tile's timing model
+gives +33.9 ps. The next swap round (run top-eco-6) gives the paths into a
+tile a target of 45 ps on the models for that reason.
+
+Fifth run: the final database
+=============================
+
+Run top-signoff-4 judged ``6_final`` of run top-eco-6, which swaps three more
+buffers on the two paths into tile 7 (``top_eco.rst``), with the
+``flat_timing`` pending row still in place, since that row is the project's
+own and sign-off does not judge it. It took 57 minutes at ``-j 10``, 52 of
+them in DRC, and gave the same figures as top-signoff-3, whose worst setup
+endpoint is the APB bridge path that both rounds fixed alike::
+
+    PASS  electrical   13 of 13 items passed, 160 s
+    PASS  slack        36 of 36 items passed, 163 s
+    PASS  clocks       16 of 16 items passed, 972 s
+    PASS  ir           2 of 2 items passed, 1106 s
+    PASS  drc          3 of 3 items passed, 3107 s
+    figures: ... setup_slack_ns=0.018059 hold_slack_ns=0.004833 ...
+    SIGNOFF PASS bdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - passes: func setup +11.2 ps at SS (inside tile 3, as in the tile's own
+       sign-off), +16.7 ps on ``grant_data[35]`` into tile 7 (-2.8 ps on
+       top-eco-5), +30.3 ps on ``cfg_data[22]`` (+7.3 ps on top-eco-5); hold +5.0 ps at FF
+       and +12.4 ps at SS in both modes
+   * - SLVT share
+     - 0.35% of 263,700 instances (tile 0.19%, top 1.86%)
+   * - layout summary
+     - passes; top utilization 20.3% outside the macros, clock skew at the
+       top's registers 70.0 ps at SS, the tiles' clock pins at 409.9 ps mean
+       insertion (skew 24.0 ps)
+   * - scan shift, power shares, SRAM enable rate
+     - GATELEVEL_RESULTS
