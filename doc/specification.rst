@@ -231,9 +231,17 @@ synchronous reset and needs edges to take it.
      - Clocks
      - Enable
    * - ungated
-     - word time, descriptor queue, window control, gate enable registers,
-       control pin registers
+     - word time, the descriptor queue's count and pin registers, the window
+       control's state, check valid bits and stage 1 flags, gate enable
+       registers, control pin registers
      - free-running
+   * - queue
+     - the four descriptor queue entries
+     - a push or a pop
+   * - check
+     - the window control's two check stages, wait distance and active
+       descriptor
+     - a descriptor at the queue head (``head_valid``)
    * - root
      - everything below it
      - a register fed by the window control (window open, wake-up compare a
@@ -249,6 +257,9 @@ synchronous reset and needs edges to take it.
    * - profile
      - the four profile registers
      - a registered write
+   * - token, below root
+     - the report tokens and ``hit_data``
+     - a detector report, a late report, a report sent, or ``hit_valid``
 
 The root gate sits at the tile's clock entry, so its enable register must not
 sit there too. It is clocked at the tile's mean insertion like every port
@@ -257,6 +268,23 @@ delay. Each unit gate stays open until the last word of a window has drained
 through its stages. With no window open and no burst in flight only the
 free-running logic is clocked. The profile registers take every write
 whatever the window state, and a window copies its profile when it opens.
+
+The queue, check and token gates are opened in every cycle in which a
+register behind them would load, and the registers keep their own load
+conditions. The check gate needs only ``head_valid``. A check stage is valid
+only with a descriptor at the head, because a pop flushes both stages, and the
+wait state keeps its descriptor at the head until the decision that leaves
+the state. ``hit_data`` takes zero in every cycle without a sent report, so
+``hit_valid`` opens the token gate for the cycle after each report.
+
+In the top, the 45 return registers that take each tile's ``hit_data`` are
+clocked through a gate that is opened by the tile's ``hit_valid`` pin, by its
+registered copy and by reset. The tile holds ``hit_data`` at zero while
+``hit_valid`` is low, so the register loads the report and then the zero
+behind it, and otherwise holds the value that it would have loaded. The pin
+term comes over the return path from the tile, up to about 600 um of M7 for
+tile 7, and the gate is clocked ahead of the registers by the delay of its
+gated branch, so this enable must arrive earlier than the data it gates.
 
 The top's clock enters at the middle of the north edge and splits there into
 the band's tree and the tile trunk. The band's tree is built over the band's

@@ -334,7 +334,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 3,847.4 cells
    * - top-eco-5
      - top, threshold swaps on top-eco-4 (9 cells)
-     - 5fa086a, with a 15 ps setup target for every path
+     - 5fa086a, less the target into the tiles
      - threshold swaps, no wire changed
      - 24,668
      - +18.1 (flow's own, extracted)
@@ -345,7 +345,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 3,837.6 cells
    * - top-signoff-3
      - top, whole sign-off of top-eco-5 finished by the flow
-     - 5fa086a, as top-eco-5
+     - as top-eco-5
      - sign-off: PASS, 30 passed
      - 24,668 and fill
      - +18.1
@@ -356,7 +356,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 3,847.4 cells
    * - top-eco-6
      - top, threshold swaps on top-eco-4 with a 45 ps target into the tiles (12 cells)
-     - this landing
+     - 5fa086a
      - threshold swaps, no wire changed
      - 24,668
      - +18.1 (flow's own, extracted)
@@ -367,7 +367,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 3,837.6 cells
    * - top-signoff-4
      - top, whole sign-off of top-eco-6 finished by the flow
-     - this landing
+     - 5fa086a
      - sign-off: PASS, 30 passed
      - 24,668 and fill
      - +18.1

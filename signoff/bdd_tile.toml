@@ -89,6 +89,16 @@ reason = "the tile holds no macro and no asynchronous reset, so nothing in it ne
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the same bench with the clock-gate and pin checks bound in, for coverage and mutants
+[[extra_bench]]
+top = "bdd_tb"
+files = ["rtl/top/bdd_apb_bridge.sv", "rtl/top/bdd_apb_slave.sv", "rtl/top/bdd_frame_marker.sv", "rtl/top/bdd_grant_demux.sv",
+         "rtl/top/bdd_grant_ring.sv", "rtl/top/bdd_grant_sequencer.sv", "rtl/top/bdd_regfile.sv", "rtl/top/bdd_report_collector.sv",
+         "rtl/top/bdd_reset_ctrl.sv", "rtl/top/bdd_stats.sv", "rtl/top/bdd_tile_return.sv", "rtl/top/bdd_top.sv",
+         "tb/bdd_tb.sv", "tb/bdd_gate_checks.sv"]
+plusargs = ["+test=peak", "+test=idle", "+test=partial", "+test=windows", "+test=config", "+test=gaps",
+            "+test=timing", "+test=ring", "+test=resets", "+test=apb", "+test=reports", "+test=frames"]
+
 [power]
 workload = "test=peak"
 from_ns = "window_start_ns"

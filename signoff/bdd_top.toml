@@ -93,6 +93,14 @@ gds = "build/bdd_tile/6_final.gds"
 lib = { slow = "build/bdd_tile/views/bdd_tile_slow.lib", typical = "build/bdd_tile/views/bdd_tile_typical.lib", fast = "build/bdd_tile/views/bdd_tile_fast.lib" }
 report = "build/signoff/bdd_tile/report.json"
 
+# The clock-gate and tile pin checks look inside the design, which the design's own bench may not do,
+# so they are bound in by a second bench that runs the same cases. It runs under coverage and mutants.
+[[extra_bench]]
+top = "bdd_tb"
+files = ["tb/bdd_tb.sv", "tb/bdd_gate_checks.sv"]
+plusargs = ["+test=peak", "+test=idle", "+test=partial", "+test=windows", "+test=config", "+test=gaps",
+            "+test=timing", "+test=ring", "+test=resets", "+test=apb", "+test=reports", "+test=frames"]
+
 [power]
 workload = "test=peak"
 from_ns = "window_start_ns"

@@ -1,12 +1,14 @@
 module bdd_grant_queue (
   input  logic        clk,
+  input  logic        entry_clk,
   input  logic        rst_n,
   input  logic        grant_valid,
   input  logic [37:0] grant_data,
   output logic        grant_ready,
   input  logic        pop,
   output logic        head_valid,
-  output logic [37:0] head_data
+  output logic [37:0] head_data,
+  output logic        entry_enable
 );
 
   logic        push_pin;
@@ -25,10 +27,11 @@ module bdd_grant_queue (
   // a descriptor sent without a credit finds the queue full and is dropped
   assign push = push_pin && (count != 3'd4);
   assign push_slot = count - {2'd0, pop};
+  assign entry_enable = push || pop || !rst_n;
 
   // entry 0 is the head, so the window control reads it straight from flops
   for (genvar k = 0; k < 3; k++) begin : g_entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clk) begin
       if (push && (push_slot == k)) begin
         entries[k] <= data_pin;
       end else if (pop) begin
@@ -37,7 +40,7 @@ module bdd_grant_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     if (push && (push_slot == 3'd3)) begin
       entries[3] <= data_pin;
     end

@@ -1,5 +1,6 @@
 module bdd_report_port (
   input  logic        clk,
+  input  logic        token_clk,
   input  logic        rst_n,
   input  logic        push_window,
   input  logic        push_late,
@@ -10,7 +11,8 @@ module bdd_report_port (
   output logic        token_full,
   output logic        report_pending,
   output logic        hit_valid,
-  output logic [44:0] hit_data
+  output logic [44:0] hit_data,
+  output logic        token_enable
 );
 
   localparam logic [1:0] RESULT_LATE = 2'd2;
@@ -50,7 +52,7 @@ module bdd_report_port (
 
     assign fill = rpt_valid && fill_found && (fill_slot == k);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge token_clk) begin
       if (fill) begin
         tokens[k] <= rpt_data;
       end else if (push_late && (write_pointer == k)) begin
@@ -98,20 +100,25 @@ module bdd_report_port (
   assign token_full = (count == 3'd4);
   assign report_pending = ((count != 3'd0) && ready[read_pointer]) || (spacing != 3'd0);
 
+  // hit_data must return to zero in the cycle after a pop, so hit_valid holds the gate open then
+  assign token_enable = rpt_valid || push_late || pop || hit_valid || !rst_n;
+
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
-      hit_data <= 45'd0;
     end else begin
       hit_valid <= pop;
-      if (!pop) begin
-        hit_data <= 45'd0;
-      end else if (ready[read_pointer]) begin
-        hit_data <= tokens[read_pointer];
-      end else begin
-        hit_data <= rpt_data;
-      end
+    end
+  end
+
+  always_ff @(posedge token_clk) begin
+    if (!rst_n || !pop) begin
+      hit_data <= 45'd0;
+    end else if (ready[read_pointer]) begin
+      hit_data <= tokens[read_pointer];
+    end else begin
+      hit_data <= rpt_data;
     end
   end
 

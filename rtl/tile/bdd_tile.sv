@@ -33,10 +33,16 @@ module bdd_tile #(
   logic                      detector_clk;
   logic                      aligner_clk;
   logic                      profile_clk;
+  logic                      queue_clk;
+  logic                      check_clk;
+  logic                      token_clk;
   logic                      root_enable;
   logic                      detector_enable;
   logic                      aligner_enable;
   logic                      profile_enable;
+  logic                      queue_enable;
+  logic                      check_enable;
+  logic                      token_enable;
   logic                      write_pending;
 
   logic                      s1_valid;
@@ -128,6 +134,27 @@ module bdd_tile #(
     .gated_clk   (profile_clk)
   );
 
+  bdd_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  bdd_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_enable),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  bdd_clock_gate u_token_gate (
+    .clk         (root_clk),
+    .enable      (token_enable),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
   bdd_gate_ctrl u_gate_ctrl (
     .clk             (clk),
     .rst_n           (tile_rst_n),
@@ -157,14 +184,16 @@ module bdd_tile #(
   );
 
   bdd_grant_queue u_grant_queue (
-    .clk         (clk),
-    .rst_n       (tile_rst_n),
-    .grant_valid (grant_valid),
-    .grant_data  (grant_data),
-    .grant_ready (grant_ready),
-    .pop         (pop),
-    .head_valid  (head_valid),
-    .head_data   (head_data)
+    .clk          (clk),
+    .entry_clk    (queue_clk),
+    .rst_n        (tile_rst_n),
+    .grant_valid  (grant_valid),
+    .grant_data   (grant_data),
+    .grant_ready  (grant_ready),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_data    (head_data),
+    .entry_enable (queue_enable)
   );
 
   bdd_profile_regs #(
@@ -191,6 +220,7 @@ module bdd_tile #(
 
   bdd_window_ctrl u_window_ctrl (
     .clk             (clk),
+    .check_clk       (check_clk),
     .rst_n           (tile_rst_n),
     .timed           (timed),
     .frame           (s1_frame),
@@ -217,7 +247,8 @@ module bdd_tile #(
     .window_preamble (prof_pre),
     .copy            (copy),
     .copy_profile    (copy_profile),
-    .wake            (wake)
+    .wake            (wake),
+    .check_enable    (check_enable)
   );
 
   // detector
@@ -283,6 +314,7 @@ module bdd_tile #(
   // reports
   bdd_report_port u_report_port (
     .clk            (root_clk),
+    .token_clk      (token_clk),
     .rst_n          (tile_rst_n),
     .push_window    (push_window),
     .push_late      (push_late),
@@ -293,7 +325,8 @@ module bdd_tile #(
     .token_full     (token_full),
     .report_pending (report_pending),
     .hit_valid      (hit_valid),
-    .hit_data       (hit_data)
+    .hit_data       (hit_data),
+    .token_enable   (token_enable)
   );
 
   assign scan_out = 8'd0;

@@ -1,5 +1,6 @@
 module bdd_window_ctrl (
   input  logic            clk,
+  input  logic            check_clk,
   input  logic            rst_n,
   input  logic            timed,
   input  logic [1:0]      frame,
@@ -26,7 +27,8 @@ module bdd_window_ctrl (
   output logic [7:0]      window_preamble,
   output logic            copy,
   output logic [1:0]      copy_profile,
-  output logic            wake
+  output logic            wake,
+  output logic            check_enable
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -102,7 +104,7 @@ module bdd_window_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (head_valid) begin
       check1_close_mode <= close_mode;
       check1_frame_late <= frame_ahead[1];
@@ -142,7 +144,7 @@ module bdd_window_ctrl (
   end
 
   // distance from stage 1's word to the open word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (check1_valid) begin
       check2_frame_late <= check1_frame_late;
       check2_distance <= check1_sum + check1_carry + {18'd0, check2_carry};
@@ -211,7 +213,7 @@ module bdd_window_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if ((state == WAIT) || decide) begin
       wait_distance <= distance - {18'd0, s1_valid};
     end
@@ -220,7 +222,7 @@ module bdd_window_ctrl (
   // descriptor being checked
   assign act_load = check2_valid && ((state != OPEN) || closing);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (act_load) begin
       act_close_frame <= check2_close_frame;
       act_close_word <= check2_close_word;
@@ -231,6 +233,10 @@ module bdd_window_ctrl (
       window_length <= head_length;
     end
   end
+
+  // Every load here needs a descriptor at the head. A pop flushes both check stages, and the wait
+  // state keeps its descriptor until the decision that leaves it, so head_valid alone opens the gate.
+  assign check_enable = head_valid || !rst_n;
 
   // a jump leaves the open window's last word unknown in the new word time
   always_ff @(posedge clk) begin

@@ -357,6 +357,7 @@ module bdd_top (
     bdd_tile_return u_return (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .tile_grant_ready (tile_grant_ready[n]),
       .tile_hit_valid   (tile_hit_valid[n]),
       .tile_hit_data    (tile_hit_data[n]),

@@ -59,15 +59,18 @@ module bdd_xcheck_tb;
   always #5 pclk = ~pclk;
 
   // control outputs, and the data outputs the interface defines as zero while idle
+  // Each output is tested alone, because Icarus 13 can find a concatenation of known values unknown,
+  // depending on where the build folder lies.
   function automatic int unknown_outputs();
     int count = 0;
-    if ($isunknown({mac_gnt_ready, mac_rpt_valid, mac_rpt_data, apb_ready, apb_slverr, apb_rdata})) begin
+    if ($isunknown(mac_gnt_ready) || $isunknown(mac_rpt_valid) || $isunknown(mac_rpt_data) || $isunknown(apb_ready) ||
+        $isunknown(apb_slverr) || $isunknown(apb_rdata)) begin
       count++;
       $display("unknown: mac_gnt_ready=%b mac_rpt_valid=%b apb_ready=%b apb_slverr=%b mac_rpt_data=%h apb_rdata=%h",
                mac_gnt_ready, mac_rpt_valid, apb_ready, apb_slverr, mac_rpt_data, apb_rdata);
     end
     for (int p = 0; p < 8; p++) begin
-      if ($isunknown({fec_valid[p], fec_start[p], fec_sym[p]})) begin
+      if ($isunknown(fec_valid[p]) || $isunknown(fec_start[p]) || $isunknown(fec_sym[p])) begin
         count++;
         $display("unknown: port %0d fec_valid=%b fec_start=%b fec_sym=%h", p, fec_valid[p], fec_start[p], fec_sym[p]);
       end
