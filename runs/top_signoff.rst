@@ -267,5 +267,44 @@ Own checks on the same database:
      - passes; top utilization 20.3% outside the macros, clock skew at the
        top's registers 70.0 ps at SS, the tiles' clock pins at 409.9 ps mean
        insertion (skew 24.0 ps)
-   * - scan shift, power shares, SRAM enable rate
-     - GATELEVEL_RESULTS
+   * - scan shift
+     - passes through all 9 chains, and through the tile's
+   * - power shares
+     - peak 160.06 mW, idle 13.11 mW (8.19%), partial 48.67 mW (30.41%, over
+       the 30% limit), as on top-eco-3
+   * - SRAM enable rate
+     - 0.382% of cycles for each grant SRAM at full load
+
+Where an active tile's power goes
+=================================
+
+``runs/scripts/tile_power_split.tcl`` and ``tile_power_split.py`` split the
+power of one active tile (``u_tile0``) and one idle tile (``u_tile4``) of the
+partial load, and of ``u_tile0`` at peak, by unit and by group, on run
+top-eco-3's netlists and activity (the same tiles as in top-signoff-4). The
+groups are the registers' clock pins, the rest of the registers' power, the
+logic that feeds each unit, and the clock-tree cells shared over the
+registers below them (mW)::
+
+    unit             partial u_tile0   idle u_tile4   peak u_tile0
+    correlator             2.59            0.01          10.22
+    delay line             2.91            0.01           2.89
+    aligner                1.08            0.00           1.05
+    window control         0.51            0.49           0.49
+    grant queue            0.44            0.45           0.44
+    report port            0.50            0.01           0.50
+    other units            1.89            0.26           3.77
+    sum                    9.92            1.23          19.36
+
+The detector's gate already opens only for the window, its lead and its
+drain, so gating it further saves at peak eight times what it saves at
+partial load and would raise the share. What the share needs is less power
+in the logic that runs in every load or in every burst: the descriptor
+queue's entries, the window control's check stages, the report tokens and
+``hit_data`` run on every clock edge though they load rarely (the queue
+and token gates would have opened in about 0.3% of the partial run's
+cycles). From the split, gating them saves 6.0 mW at partial load and 6.2 mW
+at peak, and gating the top's tile-return data registers another 0.8 mW in
+every load: 27.7% and 27.3%. These are estimates from one activity file with
+the clock trees of the old layout, not measurements; the gates are in the
+RTL since commit b72b14b and not yet built.
