@@ -388,7 +388,7 @@ Records:
 * ``top_route.rst``: the top's detailed routes, where their violations lie, the router's crash and the ECO
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
-* ``scripts/``: the trial global routes (``top_eco.rst``) and the top's power split (``top_signoff.rst``), the scripts behind those records' figures
+* ``scripts/``: the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
