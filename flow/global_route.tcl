@@ -29,7 +29,17 @@ dict for {layer adjustment} $route_adjustment {
 
 # route
 pin_access
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion.rpt -verbose
+if {[info exists route_critical_uncertainty_ps]} {
+  raise_setup_uncertainty $route_critical_uncertainty_ps
+}
+if {![info exists route_flags]} {
+  set route_flags {}
+}
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion.rpt \
+  -verbose {*}$route_flags
+if {[info exists route_critical_uncertainty_ps]} {
+  raise_setup_uncertainty 0
+}
 foreach master $crossed { $master setType BLOCK }
 estimate_parasitics -global_routing
 write_summary 5_1_0_global_route

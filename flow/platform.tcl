@@ -83,3 +83,15 @@ proc read_kit_corners {corners} {
     }
   }
 }
+
+# clk's setup uncertainty as the SDC sets it, raised by extra_ps (0 restores it)
+proc raise_setup_uncertainty {extra_ps} {
+  global sdc_file clock_port
+  set handle [open $sdc_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]$} $text -> uncertainty]} {
+    error "no setup uncertainty for all clocks in $sdc_file"
+  }
+  set_clock_uncertainty -setup [expr {$uncertainty + $extra_ps}] [get_clocks $clock_port]
+}

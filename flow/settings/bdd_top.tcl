@@ -35,7 +35,8 @@ set pin_length 0.240
 set tap_distance 25
 set scan_flop_base SDFH
 set lockup_latch DLLx1
-set signal_layers {M1 M7}
+# Long wires on M1 gave the configuration bus 3.2 kohm a tile (run top-route-3), so signals start at M2.
+set signal_layers {M2 M7}
 
 # power grid
 set rail_width 0.018

@@ -27,6 +27,11 @@ set hold_margin_ps 10
 set blocks_crossed {bdd_tile}
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 50
+# Resistance-aware layer assignment gives M6 and M7 to the nets that the router finds critical. Clk's
+# setup uncertainty is raised by this much during the first global route alone, so that the whole
+# configuration bus counts as critical (the ECO's trial routes of run top-grt-trial).
+set route_flags {-resistance_aware}
+set route_critical_uncertainty_ps 222
 set route_end_iteration 64
 
 # finish

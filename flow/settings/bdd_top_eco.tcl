@@ -21,10 +21,10 @@ set eco_reroute_span_um 40
 set eco_route_flags {-resistance_aware}
 set eco_route_critical_uncertainty_ps 222
 
-# The first row above or below a tile has its rail on the tile's edge, where the grid drops no vias,
-# so that rail is fed only from the side strips (27.3 mV at the middle of the row above tile 2 in run
-# top-signoff-0). The eco keeps cells out of those rows.
-set eco_clear_block_rows 1
+# The first row above or below a tile had its rail on the halo's edge, where the grid drops its vias,
+# so that rail was fed only from the side strips (27.3 mV at the middle of the row above tile 2 in run
+# top-signoff-0). The floorplan now cuts those rows, so the eco has none to clear.
+set eco_clear_block_rows 0
 
 # cells whose nets are routed again: OR2x2 _19974_ held the V0.M1.AUX.3 marker of run top-signoff-0
 set eco_reroute_instances {_19974_}

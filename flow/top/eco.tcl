@@ -221,15 +221,10 @@ dict for {layer adjustment} $route_adjustment {
 # During this global route alone, the setup uncertainty of clk is raised, so that every long path of
 # the configuration bus counts as critical, and not only the few that miss (run top-eco-3 left the
 # bus on M3 in the side strips, at 36 ohm/um against M7's 12.5).
-set sdc_text [read [set f [open $sdc_file]]]
-close $f
-if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]$} $sdc_text -> setup_uncertainty]} {
-  error "eco: no setup uncertainty for all clocks in $sdc_file"
-}
-set_clock_uncertainty -setup [expr {$setup_uncertainty + $eco_route_critical_uncertainty_ps}] [get_clocks $clock_port]
+raise_setup_uncertainty $eco_route_critical_uncertainty_ps
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion_eco.rpt \
   -verbose {*}$eco_route_flags
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock_port]
+raise_setup_uncertainty 0
 
 foreach master $crossed { $master setType BLOCK }
 check_cleared_rows $block $blockages $micron

@@ -251,9 +251,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # well taps, with the rows cut around every macro
+# The rail of the first row beyond a macro's halo lies on the halo's edge, where the grid drops its
+# vias (one via instead of 127 on each such rail beside tile 2), so that row is cut as well.
 tapcell -distance $tap_distance \
   -tapcell_master [cell_name TAPCELL $flop_vt] \
   -endcap_master [cell_name TAPCELL $flop_vt] \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height}]
 
 write_db $build/2_1_floorplan.odb
