@@ -376,6 +376,39 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - deck clean in 206 of 1,027 windows
      - 3,847.4 cells
+   * - tile-route-2
+     - tile, whole flow with the clock gates of b72b14b, 12 threads
+     - 577625d
+     - views (synthesis to views in about 50 minutes)
+     - 30,219
+     - +14.2 (flow's own, extracted)
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations
+     - 4,482.5 cells
+   * - tile-signoff-4
+     - tile, whole sign-off of tile-route-2
+     - 577625d
+     - sign-off: PASS, 27 passed
+     - 30,220
+     - +14.2
+     - 0
+     - +3.6 (FF)
+     - 
+     - deck clean
+     - 4,482.6 cells
+   * - top-rebuild-1
+     - top with the clock gates, the gated tile's views and the flow of 577625d
+     - 577625d
+     - global route, stopped at the detailed route
+     - 24,371
+     - -126.4 (global-routing estimate)
+     - -3,531.2
+     - +10.0
+     - 0
+     - 
+     - 3,806.6 cells
 
 Records:
 
@@ -388,6 +421,7 @@ Records:
 * ``top_route.rst``: the top's detailed routes, where their violations lie, the router's crash and the ECO
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
+* ``top_rebuild.rst``: both levels built again with the clock gates, and the top flow's changes for it
 * ``scripts/``: the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;

@@ -87,3 +87,54 @@ at ``-j 3`` and recorded the same figures::
 
     figures: bench_symbols_per_cycle=24 bench_latency_cycles=11 ... setup_slack_ns=0.011197 hold_slack_ns=0.006042
     SIGNOFF PASS bdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Fourth run: with the clock gates
+================================
+
+Run tile-signoff-4 judged the tile of run tile-route-2, built with the clock
+gates of commit b72b14b (``top_rebuild.rst``), with
+``signoff run signoff/bdd_tile.toml -j 3 --record`` at commit 577625d. It took
+45 minutes::
+
+    PASS  slack        30 of 30 items passed, 411 s
+    PASS  clocks       10 of 10 items passed, 1183 s
+    PASS  drc          3 of 3 items passed, 2296 s
+    PASS  mutants      2 of 2 items passed, 2681 s
+    SIGNOFF PASS bdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-signoff-3
+     - tile-signoff-4
+   * - setup, SS
+     - +11.2 ps
+     - +14.2 ps
+   * - hold, FF
+     - +6.0 ps
+     - +3.6 ps
+   * - placed cells
+     - 29,851
+     - 30,220
+   * - synthesized cells
+     - 27,320
+     - 27,395
+   * - IR drop
+     - 0.15%
+     - 0.15%
+   * - clock skew, port skew, clock pin slew
+     - 
+     - 48.5 ps, 31.6 ps, 34.7 ps
+   * - lines, branches
+     - 
+     - 99.6%, 99.5%
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The surviving mutants are of the same kinds as before: the aligner gate's
+enable held at 1 (two draws), the lost reset of the hit resolver's stage 7
+valid, and a constant in the window control's ``window_next``. None lies in
+the new gates. The tile's top-level figures, such as power and the
+partial-load share, need the rebuilt top and are not judged here.
