@@ -51,7 +51,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_routed_ps -repair_tns 100 -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -allow_setup_violations
+if {![info exists hold_breaks_setup]} {
+  set hold_breaks_setup 1
+}
+set hold_flags [expr {$hold_breaks_setup ? "-allow_setup_violations" : ""}]
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 {*}$hold_flags
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt

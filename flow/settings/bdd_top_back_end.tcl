@@ -32,6 +32,12 @@ set congestion_iterations 50
 # configuration bus counts as critical (the ECO's trial routes of run top-grt-trial).
 set route_flags {-resistance_aware}
 set route_critical_uncertainty_ps 222
+
+# Hold repair after the global route must keep setup. Allowed to break it, the repair put 143 ps of
+# buffers (at SS) on mac_rpt_ready and left setup at -126.4 ps (run top-rebuild-1); held to it, the
+# same stage ended at -2.9 ps with hold at +9.4 ps (run top-rebuild-2).
+set hold_breaks_setup 0
+
 set route_end_iteration 64
 
 # finish
