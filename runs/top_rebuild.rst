@@ -108,3 +108,61 @@ to 800 ps and the 360 tile-return registers behind the eight new gates at
 the mean lies and which register stands for it. The fix belongs to the
 clock tree of the band and to the choice of the inputs' reference, and is
 open. The DR of this run was not started.
+
+Hold repair held to setup (run top-rebuild-2)
+=============================================
+
+The hold repair after the global route ran with ``-allow_setup_violations``.
+In top-rebuild-1 it found 308 endpoints under its 10 ps margin and inserted
+302 buffers, among them the 143 ps on ``mac_rpt_ready``. The same stage, run
+again on top-rebuild-1's clock tree with that flag left out, gave::
+
+    [INFO RSZ-0094] Found 152 endpoints with setup violations.
+    [INFO RSZ-0046] Found 308 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    stage 5_1_grt
+    worst setup -2.9 ps, tns -2.9 ps
+    worst hold 9.4 ps, tns 0.0 ps
+
+with no overflow. The flag is now a setting (``hold_breaks_setup``), off for
+the top and on for the tile as before. This database was taken into
+``build/bdd_top`` as the global-route stage of the current flow, and its
+detailed route was started with ``make -f flow/top.mk top-route`` at 12
+threads; it had not ended when this was written.
+
+Power with the gated tiles
+==========================
+
+The gate-level power check was run on the signed-off top's netlist and
+parasitics (run top-signoff-4, without the top's own new gate) with the
+gated tile of run tile-route-2 in all eight places; the tile's ports are
+unchanged, and the bench passed in all three workloads::
+
+    peak: standard cells 158.19 mW (sequential 62.01, combinational 65.91, clock 30.26)
+    idle: standard cells 9.55 mW (sequential 3.01, combinational 0.21, clock 6.33)
+    partial: standard cells 45.60 mW (sequential 19.75, combinational 12.30, clock 13.55)
+    idle_power_share 6.04% of peak (limit 15.0%)
+    partial_power_share 28.83% of peak (limit 30.0%)
+    power_shares PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-4 as signed off
+     - with the gated tiles
+   * - peak
+     - 160.06 mW
+     - 158.19 mW
+   * - idle
+     - 13.11 mW (8.19%)
+     - 9.55 mW (6.04%)
+   * - partial
+     - 48.67 mW (30.41%)
+     - 45.60 mW (28.83%)
+
+The split's estimate for the tile's three gates was 27.7%; the measurement
+gives 28.83%, since the gated tiles' clock trees draw 0.8 mW more at partial
+load and 1.8 mW more at peak than the old ones. The top's own gate on the
+tile-return registers is not in this figure. It is a mixed build, so it is
+not the sign-off figure: that needs the rebuilt top.
