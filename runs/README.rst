@@ -409,6 +409,28 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 0
      - 
      - 3,806.6 cells
+   * - top-rebuild-2
+     - top-rebuild-1's clock tree, global route with hold repair held to setup
+     - 4d5a945
+     - global route; detailed route started
+     - 24,377
+     - -2.9 (global-routing estimate)
+     - -2.9
+     - +9.4
+     - 0
+     - running
+     - 3,807.1 cells
+   * - gl-gated-tiles
+     - own power check, gated tiles of tile-route-2 in top-signoff-4's top
+     - 4d5a945
+     - gate-level power: partial 28.83%, idle 6.04%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 

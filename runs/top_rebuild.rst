@@ -130,8 +130,8 @@ the top and on for the tile as before. This database was taken into
 detailed route was started with ``make -f flow/top.mk top-route`` at 12
 threads; it had not ended when this was written.
 
-Power with the gated tiles
-==========================
+Power with the gated tiles (run gl-gated-tiles)
+===============================================
 
 The gate-level power check was run on the signed-off top's netlist and
 parasitics (run top-signoff-4, without the top's own new gate) with the
@@ -162,7 +162,8 @@ unchanged, and the bench passed in all three workloads::
      - 45.60 mW (28.83%)
 
 The split's estimate for the tile's three gates was 27.7%; the measurement
-gives 28.83%, since the gated tiles' clock trees draw 0.8 mW more at partial
-load and 1.8 mW more at peak than the old ones. The top's own gate on the
+gives 28.83%. The clock group rose by 0.8 mW at partial load and 1.8 mW at
+peak, and the top is unchanged, so the rebuilt tile's clock tree draws more
+than the old one; the split did not count that. The top's own gate on the
 tile-return registers is not in this figure. It is a mixed build, so it is
 not the sign-off figure: that needs the rebuilt top.
