@@ -124,7 +124,12 @@ again on top-rebuild-1's clock tree with that flag left out, gave::
     worst setup -2.9 ps, tns -2.9 ps
     worst hold 9.4 ps, tns 0.0 ps
 
-with no overflow. The flag is now a setting (``hold_breaks_setup``), off for
+with no overflow. Layer use (the share of each layer's resources)::
+
+    M1 0.00%   M2 9.76%   M3 21.18%   M4 6.15%   M5 10.87%   M6 14.59%   M7 25.28%
+
+M7 carries more than after top-eco-4's ECO route (22.7%), as the
+resistance-aware route meant, but which nets took it was not read. The flag is now a setting (``hold_breaks_setup``), off for
 the top and on for the tile as before. This database was taken into
 ``build/bdd_top`` as the global-route stage of the current flow, and its
 detailed route was started with ``make -f flow/top.mk top-route`` at 12
