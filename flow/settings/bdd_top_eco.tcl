@@ -1,4 +1,11 @@
 # eco on the routed top, from extracted parasitics (flow/top/eco.tcl)
+
+# What the eco repairs (slew, setup, hold). On the rebuilt top, nothing: its repairs changed 110
+# cells, and the incremental detailed route around them stopped in its third pass on two scan inputs
+# without an access point (DRT-1231, run top-eco-7), so the whole top would be routed again (about
+# two hours). The threshold swaps that follow, on the routed database as it stands, took setup from
+# -45.2 to +15.2 ps with no new wire (run top-swap-only).
+set eco_repair {}
 # (these replace the eco figures that flow/settings/bdd_top_back_end.tcl still carries from the first eco script)
 # Setup is repaired with 20 ps of margin, since the long nets' new routes cost the register band's
 # read paths up to 16.5 ps (run top-signoff-1).
@@ -10,9 +17,18 @@ set eco_slew_margin_pct 10
 set eco_placement_slew_margin_pct 25
 
 # Long wires on M1 in the side strips gave the configuration bus 3.2 kohm a tile (run top-route-3),
-# so the eco routes on M2 and up, and gives every net whose pins lie further apart than this a new route.
+# so the eco routed on M2 and up, and gave every net whose pins lay further apart than 40 um a new route.
+# The global route now routes signals on M2 to M7, resistance-aware (bdd_top_back_end.tcl), so the long
+# nets already have their layers and the eco routes only the nets that it changes (0: no long-net reroute).
 set eco_signal_layers {M2 M7}
-set eco_reroute_span_um 40
+set eco_reroute_span_um 0
+
+# Only the changed nets and the nets of cells within this distance of a changed cell lose their wires;
+# all others keep their detailed routes. (1: every net is routed again on its guides, as the eco of
+# runs top-eco-2 to top-eco-6 did, for 85 minutes to four hours of detailed routing.) The eco falls
+# back to that if the incremental route stops on a pin without an access point (DRT-1231).
+set eco_open_all_nets 0
+set eco_open_neighbour_um 1.0
 
 # Global route of those nets: resistance-aware layer assignment for the critical ones, with clk's setup
 # uncertainty raised by this much during that route alone, so that the whole configuration bus counts
@@ -26,5 +42,6 @@ set eco_route_critical_uncertainty_ps 222
 # top-signoff-0). The floorplan now cuts those rows, so the eco has none to clear.
 set eco_clear_block_rows 0
 
-# cells whose nets are routed again: OR2x2 _19974_ held the V0.M1.AUX.3 marker of run top-signoff-0
-set eco_reroute_instances {_19974_}
+# cells whose nets are routed again: OR2x2 _19974_ held the V0.M1.AUX.3 marker of run top-signoff-0;
+# the rebuilt top is another netlist, in which that name is another cell, so none is named now
+set eco_reroute_instances {}

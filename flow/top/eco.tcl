@@ -1,5 +1,5 @@
 # eco on the routed top: rows on the tiles' edges cleared, timing, hold in both modes and slew
-# repaired from extracted parasitics, and the changed and the long nets routed again on M2 and up
+# repaired from extracted parasitics, and the changed (and, if set, the long) nets routed again
 source flow/platform.tcl
 source flow/summary.tcl
 source $::env(SETTINGS)
@@ -44,11 +44,14 @@ foreach inst [$block getInsts] {
 # capacitance are first repaired on placement estimates of every net. Three long nets into tile 1,
 # judged on their old routes alone, broke the slew limit on their new ones (run top-signoff-1).
 # (A repair on the new global routes crashed the router, net by net or whole, in run top-eco-4.)
-estimate_parasitics -placement
-repair_design -slew_margin $eco_placement_slew_margin_pct -cap_margin $eco_placement_slew_margin_pct
-estimate_parasitics -placement
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build/5_route.spef
+# Without that reroute (eco_reroute_span_um 0) every net keeps its extracted parasitics here.
+if {"slew" in $eco_repair && $eco_reroute_span_um > 0} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $eco_placement_slew_margin_pct -cap_margin $eco_placement_slew_margin_pct
+  estimate_parasitics -placement
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/5_route.spef
+  }
 }
 
 # rows on the tiles' edges: blocked for placement, and their cells set free to move
@@ -97,30 +100,47 @@ if {$eco_clear_block_rows} {
   }
 }
 
-# repair, with the tiles typed as blocks again
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
-
-# Hold is repaired with the scan ports free, so that the shift mode's paths from them are seen too:
-# both modes give those ports the same hold budget (-min 0 at the mean clock arrival).
-set scan_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_ports
-repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 -allow_setup_violations
-set count 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  set cells [get_cells -quiet -of_objects $pin]
-  if {[llength $cells] == 0} {
-    error "eco: hold miss at [get_full_name $pin], which is no cell's pin"
+# repair, with the tiles typed as blocks again: eco_repair lists what is repaired (slew, setup,
+# hold); left empty, the threshold swaps that follow do all of the eco's work
+foreach item $eco_repair {
+  if {$item ni {slew setup hold}} {
+    error "eco: eco_repair names $item, which is none of slew, setup and hold"
   }
-  lassign [[sta::sta_to_db_inst $cells] getLocation] x y
-  insert_buffer -buffer_cell [cell_name $hold_buffer $flop_vt] -load_pins $pin \
-    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
-  incr count
 }
-set_case_analysis 0 $scan_ports
-puts "eco: $count hold endpoints took a buffer of their own"
+if {"slew" in $eco_repair} {
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+}
+if {"setup" in $eco_repair} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
+}
+if {"hold" in $eco_repair} {
+  # Hold is repaired with the scan ports free, so that the shift mode's paths from them are seen too:
+  # both modes give those ports the same hold budget (-min 0 at the mean clock arrival).
+  set scan_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $scan_ports
+  # As after the global route, the repair may break setup only where the settings allow it: on the
+  # top (hold_breaks_setup 0) setup is left to the swaps, which cannot undo a hold buffer.
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin 0 \
+    {*}[expr {$hold_breaks_setup ? "-allow_setup_violations" : ""}]
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells] == 0} {
+      error "eco: hold miss at [get_full_name $pin], which is no cell's pin"
+    }
+    lassign [[sta::sta_to_db_inst $cells] getLocation] x y
+    insert_buffer -buffer_cell [cell_name $hold_buffer $flop_vt] -load_pins $pin \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+    incr count
+  }
+  set_case_analysis 0 $scan_ports
+  puts "eco: $count hold endpoints took a buffer of their own"
+}
+if {[llength $eco_repair] == 0} {
+  puts "eco: no repair (eco_repair empty)"
+}
 
 # legalised around the cells that stay
 set kept {}
@@ -160,10 +180,12 @@ check_cleared_rows $block $blockages $micron
 
 # nets routed again: those on a new, resized or moved cell, those whose pins lie far apart, and those of the named cells
 set reroute [dict create]
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -173,6 +195,7 @@ foreach inst [$block getInsts] {
 set changed [dict size $reroute]
 set span [expr {$eco_reroute_span_um * $micron}]
 foreach net [$block getNets] {
+  if {$span <= 0} break
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
   set ys {}
   foreach iterm [$net getITerms] {
@@ -221,10 +244,12 @@ dict for {layer adjustment} $route_adjustment {
 # During this global route alone, the setup uncertainty of clk is raised, so that every long path of
 # the configuration bus counts as critical, and not only the few that miss (run top-eco-3 left the
 # bus on M3 in the side strips, at 36 ohm/um against M7's 12.5).
-raise_setup_uncertainty $eco_route_critical_uncertainty_ps
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion_eco.rpt \
-  -verbose {*}$eco_route_flags
-raise_setup_uncertainty 0
+if {[dict size $reroute] > 0} {
+  raise_setup_uncertainty $eco_route_critical_uncertainty_ps
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion_eco.rpt \
+    -verbose {*}$eco_route_flags
+  raise_setup_uncertainty 0
+}
 
 foreach master $crossed { $master setType BLOCK }
 check_cleared_rows $block $blockages $micron
@@ -238,39 +263,115 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)]} {
   exit
 }
 
-# Every other net loses its wires too and is routed again on its old guides: with only the changed nets
-# opened, the router stopped in its third pass on a pin of an untouched net (DRT-1231 in run top-eco-2).
-# The old guides may use M1, so the router gets the routing stage's layers.
-set opened 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr opened
+proc open_all_nets {block} {
+  set opened 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr opened
+    }
   }
+  return $opened
 }
-puts "eco: $opened more nets lose their wires and keep their guides"
+
+if {$eco_open_all_nets} {
+  # Every other net loses its wires too and is routed again on its old guides: with only the changed
+  # nets opened, the router stopped in its third pass on a pin of an untouched net (DRT-1231 in run
+  # top-eco-2). The old guides may use M1, so the router gets the routing stage's layers.
+  set opened [open_all_nets $block]
+  puts "eco: $opened more nets lose their wires and keep their guides"
+} else {
+  # Incremental: besides the changed nets, only the nets of cells within eco_open_neighbour_um of a
+  # changed cell lose their wires (keeping their guides), since a new cell can take the access points
+  # of its neighbours' pins (DRT-1231 in run top-eco-2, where only the changed nets were opened).
+  set near [expr {round($eco_open_neighbour_um * $micron)}]
+  set bin [expr {20 * $micron}]
+  set boxes [dict create]
+  foreach inst $changed_insts {
+    set b [$inst getBBox]
+    set box [list [expr {[$b xMin] - $near}] [expr {[$b yMin] - $near}] [expr {[$b xMax] + $near}] [expr {[$b yMax] + $near}]]
+    for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
+      for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
+        dict lappend boxes $i,$j $box
+      }
+    }
+  }
+  set opened 0
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set b [$inst getBBox]
+    set hit 0
+    foreach key [list [expr {[$b xMin] / $bin}],[expr {[$b yMin] / $bin}] [expr {[$b xMax] / $bin}],[expr {[$b yMax] / $bin}]] {
+      if {![dict exists $boxes $key]} continue
+      foreach box [dict get $boxes $key] {
+        if {[$b xMax] > [lindex $box 0] && [$b xMin] < [lindex $box 2] && [$b yMax] > [lindex $box 1] && [$b yMin] < [lindex $box 3]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {!$hit} continue
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr opened
+      }
+    }
+  }
+  puts "eco: $opened more nets of $neighbours cells next to [llength $changed_insts] changed ones lose their wires and keep their guides"
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Every access point is dropped, so that the router finds them afresh: the blocks' points from the
-# plain-cell view crash it, as in routing.
-set patterns [dict create]
-foreach inst [$block getInsts] {
-  set idx [$inst getPinAccessIdx]
-  if {$idx >= 0} {
-    dict lappend patterns [[$inst getMaster] getName] $idx
+# Access points are dropped, so that the router finds them afresh: the blocks' points from the
+# plain-cell view crash it, as in routing. Routed afresh, every cell's points go; routed incrementally,
+# only the blocks' (the kept wires end on the cells' old points, and the first incremental trial, with
+# every point dropped, had 4,459 violations at 40% of its first pass).
+proc drop_access_points {block {masters {}}} {
+  set patterns [dict create]
+  foreach inst [$block getInsts] {
+    if {[llength $masters] > 0 && [lsearch -exact $masters [$inst getMaster]] < 0} continue
+    set idx [$inst getPinAccessIdx]
+    if {$idx >= 0} {
+      dict lappend patterns [[$inst getMaster] getName] $idx
+    }
   }
-}
-dict for {name indices} $patterns {
-  set master [[ord::get_db] findMaster $name]
-  foreach idx [lsort -unique -integer $indices] {
-    $master clearPinAccess $idx
+  dict for {name indices} $patterns {
+    set master [[ord::get_db] findMaster $name]
+    foreach idx [lsort -unique -integer $indices] {
+      $master clearPinAccess $idx
+    }
   }
+  puts "eco: access points dropped on [dict size $patterns] masters"
 }
-puts "eco: access points dropped on [dict size $patterns] masters"
+if {$eco_open_all_nets} {
+  drop_access_points $block
+} else {
+  drop_access_points $block $crossed
+}
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+if {[dict size $reroute] == 0 && $opened == 0} {
+  puts "eco: nothing to route again"
+} else {
+  set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    # A pin without an access point (DRT-1231) on a net that kept its wires: every net is opened, as
+    # with eco_open_all_nets, and routed again on its guides.
+    if {$eco_open_all_nets || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: the incremental route stopped ($message); every net is routed again"
+    puts "eco: [open_all_nets $block] more nets lose their wires and keep their guides"
+    drop_access_points $block
+    detailed_route {*}$route_args
+  }
+}
 if {![design_is_routed]} {
   error "unrouted nets remain after the eco"
 }
