@@ -410,16 +410,71 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 3,806.6 cells
    * - top-rebuild-2
-     - top-rebuild-1's clock tree, global route with hold repair held to setup
+     - top-rebuild-1's clock tree, global route with hold repair held to setup, then the detailed route
      - 4d5a945
-     - global route; detailed route started
+     - detailed route (110 minutes; global route -2.9 ps)
      - 24,377
-     - -2.9 (global-routing estimate)
-     - -2.9
-     - +9.4
+     - -45.2 (own extraction)
+     - -227.8
+     - +2.1
      - 0
-     - running
+     - 0 router violations
      - 3,807.1 cells
+   * - eco-incr-trial
+     - incremental ECO route on the old top's routed database, 3 threads
+     - ccc412f
+     - first pass of the detailed route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,458 at 20% of the first pass
+     - 
+   * - top-eco-7
+     - ECO of top-rebuild-2 with setup, slew and hold repair, incremental route
+     - ccc412f
+     - stopped on DRT-1231 in the third pass; its full-route fallback stopped in the second
+     - 
+     - +16.6 (estimate after repair)
+     - 
+     - 
+     - 
+     - 747 after the second pass
+     - 
+   * - top-swap-only
+     - threshold swaps alone on top-rebuild-2's routed database (136 cells)
+     - ccc412f
+     - swap stage
+     - 24,377
+     - +15.2 (own extraction)
+     - 0.0
+     - -21.2 (scan ports free)
+     - 
+     - 
+     - 3,807.1 cells
+   * - top-signoff-5
+     - top, whole sign-off of top-swap-only finished by the flow
+     - ccc412f
+     - sign-off: FAIL on 6 slews (tied hit_data[41]) and shift hold at FF
+     - 24,377
+     - +15.2 (func SS)
+     - 0.0
+     - -23.1 (shift FF); func +2.1
+     - 
+     - see top_rebuild.rst
+     - 
+   * - gl-rebuild
+     - own gate-level checks on top-signoff-5's database
+     - ccc412f
+     - gate-level power: partial 28.43%, idle 5.55%; SRAM enable 0.382%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - gl-gated-tiles
      - own power check, gated tiles of tile-route-2 in top-signoff-4's top
      - 4d5a945
@@ -449,5 +504,5 @@ Records:
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
 ``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-signoff-4) show the routed layouts on M2 to M7, drawn by
+(the GDS of run top-signoff-5, the rebuilt top) show the routed layouts on M2 to M7, drawn by
 ``flow/gds_image.py``.

@@ -132,8 +132,192 @@ M7 carries more than after top-eco-4's ECO route (22.7%), as the
 resistance-aware route meant, but which nets took it was not read. The flag is now a setting (``hold_breaks_setup``), off for
 the top and on for the tile as before. This database was taken into
 ``build/bdd_top`` as the global-route stage of the current flow, and its
-detailed route was started with ``make -f flow/top.mk top-route`` at 12
-threads; it had not ended when this was written.
+detailed route was run with ``make -f flow/top.mk top-route`` at 12
+threads (below).
+
+Detailed route (run top-rebuild-2)
+==================================
+
+The detailed route of top-rebuild-2's global route (``make -f flow/top.mk
+top-route``, 12 threads) took 110 minutes and reached no violations; its
+passes left 8,286, 1,264, 932, 28, 4, 4 and 0, with a peak of 17.7 GB. On
+its own extraction, read by the ECO stage at SS and FF::
+
+    stage 5_3_0_routed
+    worst setup -45.2 ps, tns -227.8 ps
+    worst hold 2.1 ps, tns 0.0 ps
+    instances 24377, cell area 3807.1 um2, clock buffers 461
+    eco: ... 22 slew and 0 capacitance violations on the routed top
+
+Setup is 42 ps worse than at the global route (-2.9 ps); the worst endpoint
+is ``u_apb_bridge.response_rdata[13]``.
+
+Incremental ECO
+===============
+
+The ECO stage routed every net again on its guides (``eco_open_all_nets``
+1), which took 85 minutes to four hours at 12 threads in runs top-eco-3 and
+top-eco-4. The rebuilt top's global route already puts signals on M2 to M7,
+resistance-aware, so the ECO no longer routes the long nets again
+(``eco_reroute_span_um`` 0), and by default now opens only the changed nets
+and those of cells within 1 um of a changed cell, keeping every other wire;
+should the router stop on a pin without an access point (DRT-1231), it
+opens every net and routes again.
+
+A trial of that mode on the old top's routed database (run eco-incr-trial,
+3 threads, stopped in the first pass) opened 697 changed and 4,454
+neighbouring nets around 307 changed cells. Its first pass stood at 0
+violations at 10% and 3,458 at 20%, the same with every cell's access
+points dropped and with only the tiles' dropped, and it ran at about the
+speed of a full route's first pass. Keeping the wires therefore does not
+shorten the first pass.
+
+ECO of the rebuilt top (run top-eco-7)
+======================================
+
+The ECO stage in that mode, on top-rebuild-2's routed database at 12
+threads: its repairs resized cells 93 times and inserted 10 buffers for slew and
+2 for setup (+16.6 ps on its estimates of the changed nets) and 12 for hold
+(the worst hold, with the scan ports free, was -29.3 ps at tile 0's SRAM's
+``ce_in``). That changed 110 cells and opened 272 nets on them and 3,835
+nets of 2,286 cells beside them. The first pass of the incremental detailed
+route took 35 minutes and left 8,552 violations, the second 747; in the third
+pass, 95 minutes after the route began, the router stopped::
+
+    [ERROR DRT-1231] Pin u_stats.g_port\[7\].count\[115\]$_SDFF_PP0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_apb_slave.apb_rdata\[28\]$_SDFF_PN0_/SI does not have access point
+    eco: the incremental route stopped (DRT-1231); every net is routed again
+
+The fallback then opened all 22,935 nets; its first pass left 8,897
+violations, and it was stopped in its second pass, since another full route
+(about two hours) would not end in this session. On this version of the
+router, keeping the wires saved nothing: the first pass works through the
+whole die either way.
+
+Threshold swaps alone (run top-swap-only)
+=========================================
+
+The swap stage (``flow/top/eco_swap.tcl``) was run on top-rebuild-2's routed
+database and its own extraction, as if the ECO had changed nothing (3
+threads, SS, TT and FF loaded)::
+
+    stage 5_4_0_eco
+    worst setup -45.2 ps, tns -227.8 ps
+    eco: setup round 0, 79 cells to SLVT, worst setup -23.0 ps
+    eco: setup round 1, 24 cells to SLVT, worst setup -10.4 ps
+    eco: setup round 2, 6 cells to SLVT, worst setup 1.4 ps
+    ...
+    eco: setup round 9, 1 cells to SLVT, worst setup 15.2 ps
+    eco: hold round 0, 15 paths under 5.0 ps, 3 cells slower, worst hold -21.2 ps, worst setup 15.2 ps
+    eco: 136 cells swapped
+    eco: worst setup 15.2 ps, worst hold -21.2 ps (scan ports free), 6 slew violations
+
+121 cells went to SLVT for setup, 13 drivers for slew, and 3 cells to a
+slower flavour for hold. The hold figure is taken with the scan ports free,
+the flow's union of both modes; with ``func``'s case analysis the worst hold
+stays +2.1 ps. Sign-off judges each mode on its own. The ECO stage is now
+set to repair nothing on the top (``eco_repair`` 0 in
+``flow/settings/bdd_top_eco.tcl``), so that the flow goes from the route
+through the swaps to the finish without another detailed route; this
+database was taken into ``build/bdd_top`` as the swap stage's output, with
+its content stamps.
+
+The same stage run by the flow (``flow/top/eco.tcl`` with nothing to repair,
+then ``flow/top/eco_swap.tcl``, in a scratch folder) swapped the same 136
+cells in the same rounds. Before that, the setting that names cells whose
+nets are routed again still held ``_19974_``, a cell of the old netlist; in
+the rebuilt netlist that name is another cell, so the list is now empty.
+
+Sign-off of the rebuilt top (run top-signoff-5)
+===============================================
+
+``flow/finish.tcl`` and the GDS stream then ran by ``make -f flow/top.mk
+top-gds``, and the whole sign-off by ``signoff run signoff/bdd_top.toml -j 9
+--record``. Timing per mode and corner (sign-off's own figures, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +15.2
+     - +134.0
+     - +189.5
+     - +8.4
+     - +3.9
+     - +2.1
+   * - shift
+     - +4,563.5
+     - +4,711.6
+     - +4,789.5
+     - +8.4
+     - -0.5
+     - -23.1
+
+Two checks fail::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 6 pins over; worst g_port[6].u_return.hit_data[41]$_DFF_P_/D 2.465 ns (at most 0.32), ...
+    FAIL  slack        34 of 36 items passed
+        fail hold/shift/TT: -0.000523 ns (at least 0), scan_mode to g_port[0].u_ring.u_sram.u_ram/ce_in; 1 of 12681 endpoints miss
+        fail hold/shift/FF: -0.023083 ns (at least 0), scan_mode to g_port[0].u_ring.u_sram.u_ram/ce_in; 4 of 12681 endpoints miss, by 0.05804 ns in all
+
+The six slews are the tile-return registers of the tiles' ``hit_data[41]``,
+which each tile ties low: 2.47 ns at port 6, 2.14 at port 7, 1.52 at port 5
+and 0.50 to 0.63 ns at ports 2 to 4. The tile's timing view has no arc on
+that pin, and no stage before the ECO buffers those nets; in the signed-off
+top the ECO's ``repair_design`` did. The hold misses are the shift mode's
+paths from ``scan_mode`` into the grant SRAMs' chip enables, which the ECO's
+hold repair (run with the scan ports free) mended in top-eco-4. Neither can
+be mended by a threshold swap, so the ECO stage is now set to repair slew
+and hold (``eco_repair {slew hold}``) and to leave setup to the swaps; that
+run is the next step. The route has no other finding: IR, LVS, grid,
+routing, power, macros, crossings, bench, gate-level simulation and the
+other checks pass, IR at 1.07% (VDD) and 1.26% (VSS, 8.83 mV) against 1.8%,
+and the DRC deck is clean on the 206 of 1,027 windows that it ran (43
+minutes of the 47-minute run)::
+
+    SIGNOFF FAIL bdd_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, record
+
+The own checks on the same database (``make -k checks``): ``slvt-share``
+passes (0.51% of all instances; the top's own cells 3.46%, the tile 0.21%),
+``layout-summary`` passes, and ``flat-timing`` fails::
+
+    flat_timing FAIL: func slow setup -1.6 ps, TNS -1.6 ps; shift fast hold -12.7 ps, TNS -21.8 ps
+      setup all          -1.6  scan_lockup_core_1/Q -> u_tile0/u_grant_queue.data_pin[4]$_DFF_P_/SI
+      hold  all         -12.7  scan_mode -> g_port[0].u_ring.u_sram.u_ram/ce_in
+
+The setup path runs from a band lock-up latch into tile 0's first scan
+input, where sign-off on the tile's timing model reads at least +15.2 ps;
+the hold miss is sign-off's own.
+
+Power of the rebuilt top (run gl-rebuild)
+=========================================
+
+The own gate-level checks (``make gatelevel``) on the same final database,
+with the rebuilt tile of run tile-route-2 in all eight places, both levels'
+parasitics, and the top's own gate on the tile-return data::
+
+    peak: standard cells 157.20 mW (sequential 61.52, combinational 65.76, clock 29.92)
+    idle: standard cells 8.73 mW (sequential 2.52, combinational 0.22, clock 5.99)
+    partial: standard cells 44.69 mW (sequential 19.27, combinational 12.22, clock 13.21)
+    idle_power_share 5.55% of peak (limit 15.0%)
+    partial_power_share 28.43% of peak (limit 30.0%)
+    power_shares PASS
+    sram_enable_rate PASS (0.382% for each SRAM)
+    scan_shift_tile PASS, scan_shift_top PASS
+
+The top's own gate took the partial share from 28.83% (gated tiles in the
+old top) to 28.43%, and idle from 6.04% to 5.55%. The ECO still to run adds
+buffers on the slew nets and hold paths (in top-eco-7 those repairs were 10
+and 12 buffers) and changes no register; these figures are to be measured
+again on its database.
 
 Power with the gated tiles (run gl-gated-tiles)
 ===============================================

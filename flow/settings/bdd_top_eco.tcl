@@ -1,11 +1,13 @@
 # eco on the routed top, from extracted parasitics (flow/top/eco.tcl)
 
-# What the eco repairs (slew, setup, hold). On the rebuilt top, nothing: its repairs changed 110
-# cells, and the incremental detailed route around them stopped in its third pass on two scan inputs
-# without an access point (DRT-1231, run top-eco-7), so the whole top would be routed again (about
-# two hours). The threshold swaps that follow, on the routed database as it stands, took setup from
-# -45.2 to +15.2 ps with no new wire (run top-swap-only).
-set eco_repair {}
+# What the eco repairs (slew, setup, hold). Setup is left to the threshold swaps that follow: on the
+# routed rebuilt top they took setup from -45.2 to +15.2 ps with no new wire (run top-swap-only),
+# while the eco's own setup repair changed 110 cells, and the incremental detailed route around them
+# stopped in its third pass on two scan inputs without an access point (DRT-1231, run top-eco-7).
+# Slew and hold stay: with no eco at all, sign-off found six slews at the tile-return registers of
+# the tiles' tied hit_data[41] (up to 2.47 ns) and hold in shift at FF from scan_mode to tile 0's
+# SRAM enable (-23.1 ps) (run top-signoff-5), and no threshold swap mends either.
+set eco_repair {slew hold}
 # (these replace the eco figures that flow/settings/bdd_top_back_end.tcl still carries from the first eco script)
 # Setup is repaired with 20 ps of margin, since the long nets' new routes cost the register band's
 # read paths up to 16.5 ps (run top-signoff-1).
