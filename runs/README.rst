@@ -420,6 +420,18 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 0
      - 0 router violations
      - 3,807.1 cells
+   * - gl-gated-tiles
+     - own power check, gated tiles of tile-route-2 in top-signoff-4's top
+     - 4d5a945
+     - gate-level power: partial 28.83%, idle 6.04%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
    * - eco-incr-trial
      - incremental ECO route on the old top's routed database, 3 threads
      - ccc412f
@@ -475,10 +487,10 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
-   * - gl-gated-tiles
-     - own power check, gated tiles of tile-route-2 in top-signoff-4's top
-     - 4d5a945
-     - gate-level power: partial 28.83%, idle 6.04%
+   * - eco-slewhold-grt
+     - ECO with slew and hold repair only, on top-rebuild-2's routed database
+     - 6386bb5
+     - global route of the 53 changed nets (30 cells changed)
      - 
      - 
      - 

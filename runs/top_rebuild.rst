@@ -297,6 +297,26 @@ The setup path runs from a band lock-up latch into tile 0's first scan
 input, where sign-off on the tile's timing model reads at least +15.2 ps;
 the hold miss is sign-off's own.
 
+ECO with slew and hold repair, to its global route (run eco-slewhold-grt)
+=========================================================================
+
+The ECO stage as now set (``eco_repair {slew hold}``, hold repair held to
+setup as after the global route) was run on top-rebuild-2's routed database
+in a scratch folder with ``ECO_GLOBAL_ONLY`` (8 threads), which stops it
+after the global route of the changed nets::
+
+    [INFO RSZ-0034] Found 15 slew violations.
+    [INFO RSZ-0039] Resized 7 instances.
+    [INFO RSZ-0038] Inserted 10 buffers in 11 nets.
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    eco: 0 hold endpoints took a buffer of their own
+    eco: 53 nets routed again (53 on changed cells, 0 long ones)
+
+That is 30 changed cells against top-eco-7's 110, with no hold endpoint left
+for the stage's own buffers. Its detailed route, the swaps and sign-off
+after it have not run.
+
 Power of the rebuilt top (run gl-rebuild)
 =========================================
 
