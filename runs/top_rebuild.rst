@@ -169,8 +169,9 @@ A trial of that mode on the old top's routed database (run eco-incr-trial,
 neighbouring nets around 307 changed cells. Its first pass stood at 0
 violations at 10% and 3,458 at 20%, the same with every cell's access
 points dropped and with only the tiles' dropped, and it ran at about the
-speed of a full route's first pass. Keeping the wires therefore does not
-shorten the first pass.
+speed of a full route's first pass. The second trial's first pass ended
+with 22,985 violations (the full route of top-rebuild-2: 8,286). Keeping the
+wires therefore does not shorten the first pass.
 
 ECO of the rebuilt top (run top-eco-7)
 ======================================
