@@ -31,6 +31,9 @@ set eco_reroute_span_um 0
 # back to that if the incremental route stops on a pin without an access point (DRT-1231).
 set eco_open_all_nets 0
 set eco_open_neighbour_um 1.0
+# If it stops so, the nets of the pins' cells that the router names lose their wires too, and it runs
+# again this many times before the fallback (a routed block's eco stopped so and then routed clean).
+set eco_access_retries 1
 
 # Global route of those nets: resistance-aware layer assignment for the critical ones, with clk's setup
 # uncertainty raised by this much during that route alone, so that the whole configuration bus counts

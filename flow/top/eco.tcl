@@ -350,6 +350,49 @@ proc drop_access_points {block {masters {}}} {
   }
   puts "eco: access points dropped on [dict size $patterns] masters"
 }
+# Pins that the router named in DRT-1231 (no access point) in the log so far, each once.
+proc access_failed_pins {log} {
+  set pins {}
+  if {![file readable $log]} {
+    puts "eco: no log at $log to read the router's pins from"
+    return $pins
+  }
+  set f [open $log]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $f
+  return $pins
+}
+# Wires of the nets of every pin of each named pin's cell are destroyed; returns how many.
+proc open_pin_nets {block pins} {
+  set opened 0
+  foreach pin $pins {
+    # the log gives the name as the database keeps it (brackets escaped)
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "eco: no cell $name for pin $pin"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr opened
+      }
+    }
+  }
+  return $opened
+}
+set eco_log $build/logs/5_3_eco.log
+
 if {$eco_open_all_nets} {
   drop_access_points $block
 } else {
@@ -360,12 +403,26 @@ if {[dict size $reroute] == 0 && $opened == 0} {
   puts "eco: nothing to route again"
 } else {
   set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    # A pin without an access point (DRT-1231) on a net that kept its wires: every net is opened, as
-    # with eco_open_all_nets, and routed again on its guides.
-    if {$eco_open_all_nets || ![string match *DRT-1231* $message]} {
+  set done [expr {![catch {detailed_route {*}$route_args} message]}]
+  if {!$done && ($eco_open_all_nets || ![string match *DRT-1231* $message])} {
+    error $message
+  }
+  # A pin without an access point (DRT-1231) on a net that kept its wires: the router names the pins
+  # in this stage's log. Those nets, and every net of those pins' cells, lose their wires too and the
+  # incremental route runs again (eco_access_retries times); then every net is opened, as with
+  # eco_open_all_nets, and routed again on its guides. A log that names no pin goes straight to that.
+  for {set retry 0} {!$done && $retry < $eco_access_retries} {incr retry} {
+    set pins [access_failed_pins $eco_log]
+    if {[llength $pins] == 0} break
+    set reopened [open_pin_nets $block $pins]
+    puts "eco: the incremental route stopped on [llength $pins] pins without an access point ([join $pins {, }]);\
+      $reopened more nets lose their wires, and it runs again"
+    set done [expr {![catch {detailed_route {*}$route_args} message]}]
+    if {!$done && ![string match *DRT-1231* $message]} {
       error $message
     }
+  }
+  if {!$done} {
     puts "eco: the incremental route stopped ($message); every net is routed again"
     puts "eco: [open_all_nets $block] more nets lose their wires and keep their guides"
     drop_access_points $block
