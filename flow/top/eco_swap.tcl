@@ -43,17 +43,34 @@ proc swap_cell {cell vt reason} {
   lappend swaps [list [get_full_name $cell] $master $twin $reason]
 }
 
-# the cells of a path's data arc, with their delays, registers left out
-proc path_cells {path} {
+# the cells of a path's data arc, with their delays, flip-flops and clock gates left out; latches (the
+# scan chains' lock-up latches) stay in, since a lock-up latch launches half a cycle early into the next
+# tile's first scan input, and its clock-to-output was most of the one path that flat timing failed
+# (-1.6 ps at SS, scan_lockup_core_1 into tile 0, run top-signoff-5), where nothing else could be swapped
+# A path's points as {pin arrival} pairs. Timing queries can free the paths of a search, so every
+# path of a search is read out this way before any query.
+proc path_points {path} {
+  return [lmap point [get_property $path points] {list [get_property $point pin] [get_property $point arrival]}]
+}
+proc path_cells {points} {
   set cells {}
   set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+  foreach point $points {
+    lassign $point pin arrival
+    if {$previous eq "" && [get_property $pin direction] eq "output"} {
+      # a latch's path starts at its output: its delay counts from the opening edge at its clock pin
+      # (falling for DLL, rising for DHL)
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {![regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} {
+      if {[regexp {^(DLL|DHL)} $master -> kind]} {
+        set edge [expr {$kind eq "DLL" ? "arrival_max_fall" : "arrival_max_rise"}]
+        set opening [get_property [get_pins [get_full_name $cell]/CLK] $edge]
+        lappend cells [list $cell [expr {$arrival - $opening}] $pin]
+      }
+    } elseif {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(SDF|DFF|ICG)} $master]} {
         lappend cells [list $cell [expr {$arrival - $previous}] $pin]
       }
     }
@@ -81,14 +98,29 @@ proc setup_target {path} {
   return $eco_swap_setup_target_ps
 }
 
-for {set round 0} {$round < $eco_swap_rounds} {incr round} {
-  set picked [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                  -slack_max [expr {max($eco_swap_setup_target_ps, $eco_swap_block_setup_target_ps)}]] {
-    if {[get_property $path slack] >= [setup_target $path]} continue
+# The blocks' inputs are searched on their own: in one search under the larger target, the 500 worst
+# paths were all the band's (under 45 ps but over their own 15), and the lock-up latches' paths into
+# the tiles' scan inputs (34 to 38 ps on the models, run swap-dll-trial) never came up.
+set block_inputs {}
+foreach name $blocks_crossed {
+  foreach cell [get_cells -quiet -filter "ref_name == $name" *] {
+    set block_inputs [concat $block_inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]]
+  }
+}
+# On each path under its target, the slowest cell that is not yet SLVT is picked. Each search's paths
+# are read out before the next search, which frees them.
+proc pick_setup_cells {paths picked_name} {
+  upvar $picked_name picked
+  set short {}
+  foreach path $paths {
+    if {[get_property $path slack] < [setup_target $path]} {
+      lappend short [path_points $path]
+    }
+  }
+  foreach points $short {
     set best ""
     set best_delay 0
-    foreach item [path_cells $path] {
+    foreach item [path_cells $points] {
       lassign $item cell delay
       if {[vt_of [get_property $cell ref_name]] ne "SLVT" && $delay > $best_delay} {
         set best $cell
@@ -98,6 +130,16 @@ for {set round 0} {$round < $eco_swap_rounds} {incr round} {
     if {$best ne ""} {
       dict set picked [get_full_name $best] $best
     }
+  }
+}
+
+for {set round 0} {$round < $eco_swap_rounds} {incr round} {
+  set picked [dict create]
+  pick_setup_cells [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $eco_swap_setup_target_ps] picked
+  if {[llength $block_inputs] > 0} {
+    pick_setup_cells [find_timing_paths -path_delay max -to $block_inputs -group_path_count 500 \
+                        -endpoint_path_count 1 -slack_max $eco_swap_block_setup_target_ps] picked
   }
   if {[dict size $picked] == 0} break
   dict for {name cell} $picked {
@@ -115,7 +157,7 @@ for {set round 0} {$round < $eco_swap_rounds} {incr round} {
   set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
                -slack_max $eco_swap_hold_target_ps]
   # each path's cells are read out before any slack query, which can free the paths' data
-  set path_items [lmap path $paths {path_cells $path}]
+  set path_items [lmap points [lmap path $paths {path_points $path}] {path_cells $points}]
   set picked [dict create]
   foreach items $path_items {
     set best ""
