@@ -377,3 +377,47 @@ peak, and the top is unchanged, so the rebuilt tile's clock tree draws more
 than the old one; the split did not count that. The top's own gate on the
 tile-return registers is not in this figure. It is a mixed build, so it is
 not the sign-off figure: that needs the rebuilt top.
+
+Lock-up latches in the swap stage (run swap-dll-trial)
+======================================================
+
+The own flat timing check failed func setup at SS by 1.6 ps on
+``scan_lockup_core_1/Q -> u_tile0/u_grant_queue.data_pin[4]$_DFF_P_/SI``
+(run top-signoff-5's database). Read in full with the tile's netlist, the
+path starts at the band's lock-up latch on the falling edge (470.6 ps), whose
+clock-to-output is 75.8 ps into 6.1 fF, and runs through the tile's five hold
+buffers on its scan input (about 200 ps) to the first scan flop::
+
+    1290.2 v scan_lockup_core_1/CLK (DLLx1_ASAP7_75t_L)
+    1366.0 v scan_lockup_core_1/Q (DLLx1_ASAP7_75t_L)
+    1570.0 v u_tile0/u_grant_queue.data_pin[4]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                              -1.6   slack (VIOLATED)
+
+On the tile's timing model the same path reads +38.0 ps at
+``u_tile0/scan_in[1]``, under the swap stage's 45 ps target for paths into
+a tile, yet the stage swapped nothing on it, for two reasons:
+
+* its one search took the 500 worst paths under 45 ps, and those were all the
+  band's (under 45 ps but over their own 15 ps target), so the paths into
+  the tiles' scan inputs (34.1 to 47.7 ps) never came up;
+* a latch's path starts at its output, and the stage skipped the first point
+  of every path (a flop's clock pin), so the latch was never a candidate.
+
+``flow/top/eco_swap.tcl`` now searches the tiles' inputs on their own under
+their target, counts a lock-up latch with its delay from the opening edge at
+its clock pin, and reads each search's paths out before any further timing
+query (a query in between freed them, and the first trial of the change
+crashed in ``sta::Properties::getProperty``). Run on top-rebuild-2's routed
+database in a scratch folder (3 threads), it swapped the same 136 cells
+and ``scan_lockup_core_1`` to ``DLLx1_ASAP7_75t_SL``, with setup +15.2 ps on
+the models as before. Flat timing at SS in ``func`` on that netlist::
+
+    u_tile0/u_grant_queue.data_pin[34]$_DFF_P_/SI    3.1 (MET)
+    u_tile0/u_profile_regs.guard[19]$_SDFFE_PN0P_/SI 9.3 (MET)
+    u_tile0/u_grant_queue.data_pin[4]$_DFF_P_/SI    14.5 (MET)
+
+The same path reads 40 ps apart on the model and flat. The model folds the
+tile's 292 ps of internal clock insertion and its five input buffers into one
+setup figure (+114.2 ps at ``scan_in[1]``); a 5% derate on that clock path and
+on the 200 ps of buffers would come to about 39 ps. That is an estimate, not
+a trace of the model's arcs.

@@ -1,0 +1,24 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit b72b14b (the clock gates for partial-load power),
+the last commit that changed ``rtl/``. Every run since then, at both levels,
+is of that RTL:
+
+* the tile: built again from synthesis (run tile-route-2) and signed off,
+  ``SIGNOFF PASS`` (run tile-signoff-4);
+* the top: built again from synthesis (runs top-rebuild-1 and -2), with
+  partial-load power at 28.43% and idle at 5.55% of peak (run gl-rebuild),
+  both within their targets; its sign-off misses (top-signoff-5) are a slew
+  on the tiles' tied ``hit_data[41]`` and hold in the shift mode, which the
+  ECO stage repairs, and no run, review case or test calls for an RTL change.
+
+The review's findings R1 to R9 each have the test or run named in
+``doc/design_review.rst``; bench coverage is in CI, and in run top-signoff-5
+it was 99.1% of lines (778 of 785) and 99.1% of branches (319 of 322),
+against 90%.
+
+From here on an RTL change needs a reason from a report, a review case or a
+failing test, and it is recorded in this folder with that reason and the runs
+that it calls for again. None has been made.
