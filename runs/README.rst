@@ -498,6 +498,61 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - swap-dll-trial
+     - swap stage with the tiles' inputs searched alone and lock-up latches swappable, on top-rebuild-2's routed database
+     - 0c9d9e0
+     - swap stage (137 cells); flat timing of its netlist at SS in func
+     - 24,377
+     - +15.2 (models); flat +3.1
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-eco-8
+     - ECO with slew and hold repair (30 cells), ``make -f flow/top.mk top-gds``
+     - 510d5f6, swaps 0c9d9e0
+     - incremental route stopped twice on DRT-1231; full route 642 violations; swaps (141); GDS
+     - 24,400
+     - +9.6 (models, own extraction)
+     - 0.0
+     - +5.0 (scan ports free)
+     - 
+     - 642 (router)
+     - 
+   * - top-signoff-6
+     - top, whole sign-off of top-eco-8
+     - 0c9d9e0
+     - sign-off: FAIL on 7 slews (six at the tied hit_data[41]); timing and DRC pass
+     - 24,400
+     - +9.6 (func SS)
+     - 0.0
+     - +5.0 (FF, both modes)
+     - 
+     - see top_rebuild.rst
+     - 
+   * - top-drc-seed7
+     - sign-off's DRC alone on top-signoff-6's GDS, another draw of windows
+     - 0c9d9e0
+     - DRC PASS on 206 other windows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (sampled)
+     - 
+   * - gl-eco-8
+     - own gate-level and static checks on top-signoff-6's database
+     - 0c9d9e0
+     - partial 28.43%, idle 5.55%, SRAM enable 0.382%, scan shift, flat timing, SLVT 0.52%: all PASS
+     - 
+     - flat +6.5
+     - 
+     - flat +3.6
+     - 
+     - 
+     - 
 
 Records:
 
@@ -510,11 +565,12 @@ Records:
 * ``top_route.rst``: the top's detailed routes, where their violations lie, the router's crash and the ECO
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
-* ``top_rebuild.rst``: both levels built again with the clock gates, and the top flow's changes for it
+* ``top_rebuild.rst``: both levels built again with the clock gates, the top flow's changes for it, its ECO and sign-off
+* ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
 * ``scripts/``: the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
 ``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-signoff-5, the rebuilt top) show the routed layouts on M2 to M7, drawn by
+(the GDS of run top-signoff-6, the rebuilt top after its ECO) show the routed layouts on M2 to M7, drawn by
 ``flow/gds_image.py``.

@@ -9,10 +9,11 @@ is of that RTL:
 * the tile: built again from synthesis (run tile-route-2) and signed off,
   ``SIGNOFF PASS`` (run tile-signoff-4);
 * the top: built again from synthesis (runs top-rebuild-1 and -2), with
-  partial-load power at 28.43% and idle at 5.55% of peak (run gl-rebuild),
-  both within their targets; its sign-off misses (top-signoff-5) are a slew
-  on the tiles' tied ``hit_data[41]`` and hold in the shift mode, which the
-  ECO stage repairs, and no run, review case or test calls for an RTL change.
+  partial-load power at 28.43% and idle at 5.55% of peak,
+  both within their targets (run gl-eco-8); its one sign-off miss
+  (top-signoff-6) is seven slews, six of them on the long nets from the
+  tiles' tied ``hit_data[41]``, a matter of the layout's buffering, and no
+  run, review case or test calls for an RTL change.
 
 The review's findings R1 to R9 each have the test or run named in
 ``doc/design_review.rst``; bench coverage is in CI, and in run top-signoff-5

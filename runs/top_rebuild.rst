@@ -421,3 +421,144 @@ tile's 292 ps of internal clock insertion and its five input buffers into one
 setup figure (+114.2 ps at ``scan_in[1]``); a 5% derate on that clock path and
 on the 200 ps of buffers would come to about 39 ps. That is an estimate, not
 a trace of the model's arcs.
+
+ECO with slew and hold repair (run top-eco-8)
+=============================================
+
+``make -f flow/top.mk top-eco`` (12 threads) on top-rebuild-2's routed
+database, with ``eco_repair {slew hold}``. The repairs were those of the
+global-route trial (eco-slewhold-grt)::
+
+    [INFO RSZ-0034] Found 15 slew violations.
+    [INFO RSZ-0039] Resized 7 instances.
+    [INFO RSZ-0038] Inserted 10 buffers in 11 nets.
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    eco: 1286 more nets of 689 cells next to 30 changed ones lose their wires and keep their guides
+
+The incremental detailed route's first pass took 32 minutes and left 3,084
+violations (top-eco-7, with 110 changed cells: 8,552); its second pass took
+32 minutes too and left 383. In the third it stopped on one pin::
+
+    [ERROR DRT-1231] Pin u_stats.g_port\[5\].count\[155\]$_SDFF_PP0_/SE does not have access point
+
+The stage now reads the pins that the router names from its own log, opens
+the nets of those pins' cells, and runs the incremental route again once
+before the full-route fallback (``eco_access_retries``). Here that opened 5
+nets; the second attempt's first pass left 3,427 violations, and in its
+second pass it stopped on two other pins, the same two as top-eco-7::
+
+    [ERROR DRT-1231] Pin u_stats.g_port\[7\].count\[115\]$_SDFF_PP0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_apb_slave.apb_rdata\[28\]$_SDFF_PN0_/SI does not have access point
+
+So the fallback opened all 25,697 nets and routed the top again on its guides
+(first pass 8,945 violations, second 1,997).
+The full route took 74 minutes: 8,945 violations after its first pass
+(25 minutes), 1,997, 1,438 and 664 after the next three, and 642 from the
+fifth pass to the 64th, which ended with nothing left to try (passes of no
+time). Of the 642, 465 touch a clock net, and all lie in the north band
+(y from 592 to 788 um); most are M2 spacing against the rails or other nets::
+
+    violation type: Metal Spacing
+        srcs: net:g_port\[4\].u_sequencer.data_clk net:VDD
+        bbox = (25.6540, 696.3390) - (25.6910, 696.3660) on Layer M2
+
+The routing stage's own full route of the same netlist (top-rebuild-2) ended
+with none. The fallback differs from it in two ways: it routes on the old
+guides, and it drops the access points of every master (106), where the
+routing stage drops only the tiles'. Which of the two leaves the band's
+clock nets unroutable was not found.
+
+After the route, on the ECO's own extraction: setup -42.2 ps, hold +5.0 ps.
+The swaps (141 cells, ``scan_lockup_core_1`` among them) took setup to
++9.6 ps on the models, under their 15 ps target, with hold +5.0 ps with the
+scan ports free, and left seven slews::
+
+    eco: worst setup 9.6 ps, worst hold 5.0 ps (scan ports free), 7 slew violations
+
+The ECO's slew repair mended 15 of the 22 slews of the routed top, but not
+those at ``hit_data[41]``: each of those nets runs from a tile pin that has
+no arc in the tile's timing view, so its slew is the wire's alone, and it
+grows with the distance from the tile to its tile-return register in the
+band (0.50 ns at port 2 to 2.46 ns at port 6). The top signed off before the
+clock gates (top-signoff-4) passed the slew check; its ECO also ran a slew
+repair on placement estimates of every net, which the stage runs only with
+the long-net reroute (``eco_reroute_span_um`` above 0), off for the rebuilt
+top. That this repair is what mended them there is likely but was not
+checked.
+
+Sign-off of the ECO'd top (run top-signoff-6)
+=============================================
+
+``signoff run signoff/bdd_top.toml -j 9 --record`` on top-eco-8's GDS and
+database, 49 minutes (DRC 2,936 s of it)::
+
+    SIGNOFF FAIL bdd_top (not signed off): 28 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, record
+    OPEN  electrical   7 of 13 items passed, 128 s
+            fail slew/func/SS: 7 pins over; worst g_port[6].u_return.hit_data[41]$_DFF_P_/D 2.465 ns (at most 0.32), g_port[7].u_return.hit_data[41]$_DFF_P_/D 2.139 ns (at most 0.32)
+    FAIL  slack        36 of 37 items passed, 131 s
+            fail pending/*: nothing fails under the pending row bdd_top:slack: remove the row
+    PASS  drc          3 of 3 items passed, 2936 s
+            note: the deck ran on 206 of the die's 1027 windows; --seed draws others
+
+The slack check's one failure is the stale pending row, which is now removed:
+every timing item passes. Worst slack by mode and corner (the run's own
+``sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +9.6 ps
+     - +11.3 ps
+     - +7.7 ps
+     - +5.0 ps
+   * - shift
+     - +182.7 ps (scan_out[3])
+     - +11.3 ps
+     - +7.7 ps
+     - +5.0 ps
+
+top-signoff-5 had shift hold -23.1 ps at FF; the ECO's 13 hold buffers
+mended it. IR is as in top-signoff-5 (VDD 1.07%, VSS 1.26%); LVS, gate-level
+simulation, mutants and the other checks pass.
+
+DRC was drawn again on 206 other windows (``signoff run --only drc --seed
+7``, 14 threads, 31 minutes; run top-drc-seed7)::
+
+    PASS  drc          3 of 3 items passed, 1880 s
+            note: the deck ran on 206 of the die's 1027 windows; --seed draws others
+
+Both draws pass, while the router counted 642 violations in the band. The
+window clips keep the die's outline, so which windows a draw took, and
+whether they held the router's markers, was not found.
+
+Own checks on the same database (run gl-eco-8)
+==============================================
+
+``make -k gatelevel`` and ``make -k checks`` (3 threads each)::
+
+    idle_power_share 5.55% of peak (limit 15.0%)
+    partial_power_share 28.43% of peak (limit 30.0%)
+    power_shares PASS
+    sram_enable_rate PASS
+    scan_shift_tile PASS, scan_shift_top PASS
+    flat_timing PASS
+    slvt_share PASS
+    layout_summary PASS
+
+Flat timing (both netlists, each SPEF)::
+
+    mode   corner    setup WNS        TNS  fails   hold WNS        TNS  fails
+    func   slow            6.5        0.0      0       11.3        0.0      0
+    func   fast          174.8        0.0      0        3.6        0.0      0
+    shift  slow          167.6        0.0      0       11.3        0.0      0
+    shift  fast          420.9        0.0      0        3.6        0.0      0
+
+SLVT is 0.52% of all instances (top 860 of 24,624, 3.49%; tile 0.21%). Peak
+standard-cell power is 157.21 mW (157.20 before the ECO).
