@@ -13,7 +13,16 @@ set eco_repair {slew hold}
 # read paths up to 16.5 ps (run top-signoff-1).
 set eco_setup_margin_ps 20
 set eco_hold_margin_ps 5
-set eco_slew_margin_pct 10
+# Every net is routed again (eco_open_all_nets below), so a net that the routed top left just under the
+# limit can end over it: wire12932/A went to 0.343 ns against 0.32 after the reroute of run top-eco-8,
+# whose repair had a margin of 10%.
+set eco_slew_margin_pct 20
+# The tiles' tied hit_data[41] pins have no timing arc, and their nets run up to 600 um to the
+# tile-return registers (up to 2.46 ns of slew in run top-signoff-6, which the repair did not see):
+# each such net gets this buffer at the pin, and pieces of at most this length after it. At 32 ohm and
+# 0.17 fF a micron (the kit's signal wire estimate), 100 um is about 60 ps of RC.
+set eco_block_pin_buffer BUFx4f
+set eco_block_pin_max_length_um 100
 # margin of the first slew repair, on placement estimates of every net (those estimates gave the
 # three drivers of run top-signoff-1 0.257 to 0.277 ns against the limit of 0.32)
 set eco_placement_slew_margin_pct 25
@@ -25,11 +34,14 @@ set eco_placement_slew_margin_pct 25
 set eco_signal_layers {M2 M7}
 set eco_reroute_span_um 0
 
-# Only the changed nets and the nets of cells within this distance of a changed cell lose their wires;
-# all others keep their detailed routes. (1: every net is routed again on its guides, as the eco of
-# runs top-eco-2 to top-eco-6 did, for 85 minutes to four hours of detailed routing.) The eco falls
-# back to that if the incremental route stops on a pin without an access point (DRT-1231).
-set eco_open_all_nets 0
+# 1: every net loses its wires and is routed again on its guides, as in runs top-eco-2 to top-eco-6
+# (85 minutes to four hours of detailed routing), in the stage's first detailed route. (0: only the
+# changed nets and the nets of cells within eco_open_neighbour_um of a changed cell lose their wires;
+# the eco falls back to the full route if that stops on a pin without an access point, DRT-1231.)
+# In run top-eco-8 the incremental route stopped twice on DRT-1231, and the full route that followed
+# in the same session began with 642 violations that it never removed, all in the north band, while
+# the same full route as the session's first (top-eco-3) ended with none.
+set eco_open_all_nets 1
 set eco_open_neighbour_um 1.0
 # If it stops so, the nets of the pins' cells that the router names lose their wires too, and it runs
 # again this many times before the fallback (a routed block's eco stopped so and then routed clean).

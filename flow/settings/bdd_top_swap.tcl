@@ -2,7 +2,9 @@
 # All three corners are loaded, since the thinnest hold of run top-signoff-2 was at TT
 # (+0.2 ps on mac_rpt_ready's paths, +1.2 ps at FF).
 set eco_swap_corners {slow WC typical TC fast BC}
-set eco_swap_rounds 10
+# Rounds of setup swaps: in run top-eco-8 each of the last six rounds swapped one cell and gained 0.2 to
+# 2.4 ps, and the tenth ended at +9.6 ps, under the 15 ps target.
+set eco_swap_rounds 25
 set eco_swap_setup_target_ps 15
 
 # Paths into a tile get more, since flat timing with the tiles' netlists and parasitics read

@@ -107,7 +107,54 @@ foreach item $eco_repair {
     error "eco: eco_repair names $item, which is none of slew, setup and hold"
   }
 }
+# A block's output pin without a timing arc (the tiles' tied hit_data[41]) drives its net with no slew
+# that the repair can see: repair_design passes over such a driver, and sign-off then read up to 2.46 ns
+# at the tile-return registers at the far end of those wires (run top-signoff-6). Each such net gets a
+# buffer at the pin, and the buffer's net is cut into pieces of at most eco_block_pin_max_length_um.
+proc buffer_unarced_block_outputs {block crossed micron cell max_length_um slew_margin_pct} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $crossed [$inst getMaster]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+      if {[llength $loads] == 0} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength [get_timing_edges -to $pin]] > 0} continue
+      if {[llength [$net getBTerms]] > 0} {
+        error "eco: [get_full_name $pin] has no timing arc and drives a port of the top"
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        error "eco: no location for [get_full_name $pin]"
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_pin_$count -net_name eco_pin_${count}_net
+      set buffer [get_cells eco_pin_${count}*]
+      if {[llength $buffer] != 1} {
+        error "eco: the buffer at [get_full_name $pin] was not found"
+      }
+      set out [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      # repair_design passes over these nets too (its wire model saw no slew limit at the far end), so
+      # the net is repaired on its own with a length limit (in meters)
+      rsz::repair_net_cmd $out [expr {$max_length_um * 1e-6}] $slew_margin_pct $slew_margin_pct
+      puts "eco: [get_full_name $pin] has no timing arc; buffered at the pin ([get_full_name $buffer])"
+      incr count
+    }
+  }
+  puts "eco: $count block outputs without a timing arc took a buffer at the pin"
+}
 if {"slew" in $eco_repair} {
+  buffer_unarced_block_outputs $block $crossed $micron [cell_name $eco_block_pin_buffer $flop_vt] \
+    $eco_block_pin_max_length_um $eco_slew_margin_pct
   repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 }
 if {"setup" in $eco_repair} {
