@@ -553,6 +553,50 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - slew-trials
+     - scratch sessions on top-rebuild-2's routed database: the ECO's slew repair against the tiles' tied outputs
+     - 3a35e8a, ``runs/scripts/slew_trials/``
+     - repair only, no route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-eco-9
+     - ECO with pin buffers at the tiles' arcless outputs, slew margin 20%, full route first; ``make -f flow/top.mk top-gds``
+     - 09a6c9b
+     - ECO (33 pin buffers, 41 repair cells, 13 hold buffers), route 101 minutes, swaps (132), GDS
+     - 24,451
+     - +15.1 (models, own extraction)
+     - 0.0
+     - +3.3 (scan ports free)
+     - 0
+     - 0 router violations
+     - 
+   * - top-signoff-7
+     - top, whole sign-off of top-eco-9 (``make signoff-top``, 9 threads)
+     - 09a6c9b
+     - sign-off: FAIL on 1 slew (wire12932/A, 0.344 ns); timing, DRC, IR, LVS pass
+     - 24,451
+     - +15.5 (func SS)
+     - 0.0
+     - +3.3 (FF, both modes)
+     - 
+     - deck clean in 206 of 1,027 windows
+     - 
+   * - gl-eco-9
+     - own gate-level and static checks on top-signoff-7's database (``make -k gatelevel``, ``make -k checks``, 3 threads each)
+     - 09a6c9b
+     - partial 28.43%, idle 5.55%, SRAM enable 0.382%, scan shift, flat timing, SLVT 0.51%: all PASS
+     - 
+     - flat +3.6
+     - 
+     - flat +3.3
+     - 
+     - 
+     - 
 
 Records:
 
@@ -567,10 +611,10 @@ Records:
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
 * ``top_rebuild.rst``: both levels built again with the clock gates, the top flow's changes for it, its ECO and sign-off
 * ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
-* ``scripts/``: the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
+* ``scripts/``: the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
 ``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-signoff-6, the rebuilt top after its ECO) show the routed layouts on M2 to M7, drawn by
+(the GDS of run top-signoff-7, the rebuilt top after its ECO) show the routed layouts on M2 to M7, drawn by
 ``flow/gds_image.py``.

@@ -10,10 +10,11 @@ is of that RTL:
   ``SIGNOFF PASS`` (run tile-signoff-4);
 * the top: built again from synthesis (runs top-rebuild-1 and -2), with
   partial-load power at 28.43% and idle at 5.55% of peak,
-  both within their targets (run gl-eco-8); its one sign-off miss
-  (top-signoff-6) is seven slews, six of them on the long nets from the
-  tiles' tied ``hit_data[41]``, a matter of the layout's buffering, and no
-  run, review case or test calls for an RTL change.
+  both within their targets (runs gl-eco-8 and gl-eco-9); its one sign-off
+  miss is a slew, a matter of the layout's buffering: seven slews in
+  top-signoff-6, six of them on the long nets from the tiles' tied
+  ``hit_data[41]``, and one, a configuration-bus repeater's input, in
+  top-signoff-7. No run, review case or test calls for an RTL change.
 
 The review's findings R1 to R9 each have the test or run named in
 ``doc/design_review.rst``; bench coverage is in CI, and in run top-signoff-5

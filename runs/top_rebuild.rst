@@ -562,3 +562,155 @@ Flat timing (both netlists, each SPEF)::
 
 SLVT is 0.52% of all instances (top 860 of 24,624, 3.49%; tile 0.21%). Peak
 standard-cell power is 157.21 mW (157.20 before the ECO).
+
+The tiles' tied outputs and the ECO's route (run top-eco-9)
+===========================================================
+
+Why the ECO left the six ``hit_data[41]`` slews was read in scratch
+sessions on top-rebuild-2's routed database (run slew-trials, 3 threads;
+``runs/scripts/slew_trials/``, in the order of the points below):
+
+* On placement estimates of every net the same six pins read 0.34 to
+  2.31 ns. ``repair_design`` there (25% margin) mended 44 other slews and
+  none of these: a net whose driver is a tile pin without an arc is passed
+  over.
+* With a ``BUFx4f`` inserted at each of the eight tile pins, the buffer's
+  net read the same slews at the registers (up to 2.41 ns on estimates, 600
+  um of wire from a pin at x = 112 um to a register in the band), and
+  ``repair_design`` (20% margin) again mended the others and passed over
+  these. Why its wire model saw no violation there was not traced.
+* ``rsz::repair_net_cmd`` on each buffer's net with a 100 um length limit
+  cut the nets into pieces (2 to 6 buffers at ports 2 to 7, none at ports
+  0 and 1), and no ``hit_data[41]`` pin was left over the limit on
+  estimates.
+
+``flow/top/eco.tcl`` now does that for every output of a tile that has no
+timing arc and drives a net (``eco_block_pin_buffer`` BUFx4f,
+``eco_block_pin_max_length_um`` 100), before its ``repair_design``. The
+same change:
+
+* raises the ECO's slew margin from 10% to 20%: every net is routed again,
+  and ``wire12932/A``, under the limit on the routed top, ended at 0.343 ns
+  after top-eco-8's reroute;
+* makes the full route on the old guides the stage's first detailed route
+  (``eco_open_all_nets`` 1). In top-eco-8 that full route ran in the same
+  session after two incremental routes that had stopped on DRT-1231, and it
+  counted 642 violations a tenth into its first pass, the number that it
+  ended with; the same full route as a session's first (top-eco-3) had
+  ended with none. This run's full route, the session's first, ended with
+  none too (below); that fits the aborted routes having left those markers,
+  but does not show it;
+* gives the swap stage 25 rounds in place of 10.
+
+``make -f flow/top.mk top-gds`` (12 threads) redid the ECO, the swaps, the
+finish and the GDS from top-rebuild-2's routed database::
+
+    eco: 8 block outputs without a timing arc took a buffer at the pin
+    [INFO RSZ-0034] Found 29 slew violations.
+    [INFO RSZ-0039] Resized 13 instances.
+    [INFO RSZ-0038] Inserted 28 buffers in 20 nets.
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+    eco: 135 nets routed again (135 on changed cells, 0 long ones)
+    eco: 26957 more nets lose their wires and keep their guides
+
+The pin buffers and their pieces took 33 cells (ports 2 to 7: 2, 3, 4, 5,
+5 and 6 buffers after the pin's). The global route of the 135 nets had no
+overflow. The detailed route took 101 minutes, with 8,483, 1,204, 804, 14,
+3 and 3 violations after its passes and none at the end.
+
+After the route, on the ECO's own extraction: setup -49.8 ps, hold +3.3 ps,
+and one slew, at ``wire12932/A`` (0.344 ns). The swaps reached their target
+in ten rounds::
+
+    eco: setup round 9, 1 cells to SLVT, worst setup 15.1 ps
+    eco: 132 cells swapped
+    eco: worst setup 15.1 ps, worst hold 3.3 ps (scan ports free), 1 slew violations
+
+``wire12932/A`` is the third load of ``net12934``, a bit of the
+configuration bus (``cfg_data[15]``) that a ``BUFx16f`` in SLVT drives down
+the west side strip to tiles 3 and 4 and to the next repeater, 180 um away,
+mostly on M3. By ``runs/scripts/slew_trials/net_layers.tcl``, the
+routing stage and the ECO routed it on the same layers (M3
+138 um, M5 41, M4 21, M6 21); the routing stage's extraction gave it 34.7 fF
+(23.6 of it coupling) and 250.8 ps at that pin, the ECO's 40.7 fF (30.8
+coupling) and 344.2 ps. The difference is coupling to the new
+neighbours of its reroute (7.2 fF more), and the ECO's repair, which reads
+the routing stage's parasitics, saw 250.8 ps, under its 20% margin (256
+ps). The driver is already the largest buffer in
+SLVT, so no swap mends it; a repeater on that net needs a route.
+
+Sign-off of top-eco-9 (run top-signoff-7)
+=========================================
+
+``make signoff-top`` (9 threads; its ``top-gds`` had nothing to redo), that
+is ``signoff run signoff/bdd_top.toml -j 9 --record``::
+
+    SIGNOFF OPEN bdd_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, record
+    OPEN  electrical   7 of 13 items passed, 197 s
+            fail slew/func/SS: 1 pins over; worst wire12932/A 0.3442 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst wire12932/A 0.3417 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst wire12932/A 0.3425 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 200 s
+    PASS  drc          3 of 3 items passed, 3351 s
+            note: the deck ran on 206 of the die's 1027 windows; --seed draws others
+
+The same three lines follow for shift, and each ends with the pending
+row's reason, cut here. The electrical item is open under the pending row of top-signoff-6 (its
+reason still named the seven slews; it now names the one). The six slews at
+``hit_data[41]`` are gone. DRC passes on the default draw of windows; a second
+draw was not run on this GDS.
+
+Worst slack by mode and corner (the run's own ``sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +15.5 ps
+     - +11.7 ps
+     - +8.0 ps
+     - +3.3 ps
+   * - shift
+     - +174.0 ps
+     - +11.7 ps
+     - +8.0 ps
+     - +3.3 ps
+
+The worst hold, at FF, is inside the statistics counters
+(``u_stats.g_port[4].count[108]`` to ``count[136]``). IR is as in
+top-signoff-6 (VDD 1.07%, VSS 1.26%, 8.83 mV).
+
+Own checks on the same database (run gl-eco-9)
+==============================================
+
+``make -k gatelevel GL_CPUS=9-11 GL_THREADS=3`` and ``make -k checks
+CHECKS_CPUS=12-14 CHECKS_THREADS=3``::
+
+    peak: standard cells 157.21 mW (sequential 61.52, combinational 65.76, clock 29.92)
+    idle: standard cells 8.73 mW (sequential 2.52, combinational 0.22, clock 5.99)
+    partial: standard cells 44.70 mW (sequential 19.27, combinational 12.22, clock 13.21)
+    idle_power_share 5.55% of peak (limit 15.0%)
+    partial_power_share 28.43% of peak (limit 30.0%)
+    g_port[0].u_ring.u_sram.u_ram: enabled in 12 cycles, 0.382% (limit 1.0%)
+    scan_shift_tile PASS, scan_shift_top PASS
+    flat_timing PASS
+    slvt_share PASS
+    layout_summary PASS
+
+Flat timing (both netlists, each SPEF)::
+
+    mode   corner    setup WNS        TNS  fails   hold WNS        TNS  fails
+    func   slow            3.6        0.0      0       11.6        0.0      0
+    func   fast          175.6        0.0      0        3.3        0.0      0
+    shift  slow          157.3        0.0      0       11.6        0.0      0
+    shift  fast          421.1        0.0      0        3.3        0.0      0
+
+SLVT is 0.51% of all instances (top 851 of 24,675, 3.45%; tile 64 of
+30,220, 0.21%). The top's hand-off views were written again from this
+database (``make -f flow/top.mk top-views``, one session a corner).
