@@ -597,6 +597,17 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - repeater-trial
+     - two repeaters on wire12932/A's net after top-eco-9's swaps, incremental route of its three nets (``runs/scripts/slew_trials/repeater_route.tcl``), 6 threads
+     - acf643f
+     - detailed route, stopped after its first pass (61 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 334 after the first pass
+     - 
 
 Records:
 

@@ -640,6 +640,21 @@ the routing stage's parasitics, saw 250.8 ps, under its 20% margin (256
 ps). The driver is already the largest buffer in
 SLVT, so no swap mends it; a repeater on that net needs a route.
 
+A trial of that repair after the swaps (run repeater-trial,
+``runs/scripts/slew_trials/repeater_route.tcl``, 6 threads, in a scratch
+folder): ``rsz::repair_net_cmd`` with the 100 um limit put two ``BUFx16f``
+on ``net12934``, and only its three nets lost their wires before an
+incremental global and detailed route. The detailed route's first pass took
+61 minutes and left 334 violations, 251 of them M1 and M2 spacing::
+
+    [INFO DRT-0199]   Number of violations = 334.
+    [INFO DRT-0267] cpu time = 05:59:24, elapsed time = 01:01:19, memory = 15626.57 (MB), peak = 17162.07 (MB)
+
+It was stopped there. A pass of the incremental route costs as much as one
+of the full route on this router, and this one left far more violations
+than three nets account for; the trial does not say whether later passes
+would clear them.
+
 Sign-off of top-eco-9 (run top-signoff-7)
 =========================================
 
