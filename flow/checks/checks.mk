@@ -74,14 +74,17 @@ endif
 flat-timing: checks-top-netlist
 	$(call flat_timing,$(CHECKS_OUT)/flat_timing,constraints/bdd_top.sdc)
 
-# the func clock cut from 941.2 to 700 ps, which must fail setup at the slow corner
+# the func clock cut from 941.2 to 700 ps and a slew limit of 30 ps, which must fail setup and
+# slew at the slow corner
 flat-timing-wrong: checks-top-netlist
 	@mkdir -p $(CHECKS_OUT)/wrong
 	sed 's/{func 941.2 shift 10000}/{func 700 shift 10000}/' constraints/bdd_top.sdc > $(CHECKS_OUT)/wrong/bdd_top_700ps.sdc
+	echo 'set_max_transition 30 [current_design]' >> $(CHECKS_OUT)/wrong/bdd_top_700ps.sdc
 	grep -q '{func 700 shift 10000}' $(CHECKS_OUT)/wrong/bdd_top_700ps.sdc
 	$(call flat_timing,$(CHECKS_OUT)/wrong/flat_timing,$(CHECKS_OUT)/wrong/bdd_top_700ps.sdc,--modes func --corners slow); test $$? -eq 1
 	grep -q '^flat_timing FAIL: .*func slow setup -' $(CHECKS_OUT)/wrong/flat_timing/report.txt
-	@echo "flat timing: the 700 ps clock was refused, as it must be"
+	grep -q '^flat_timing FAIL: .*func slow: [0-9]* pins over the slew limit' $(CHECKS_OUT)/wrong/flat_timing/report.txt
+	@echo "flat timing: the 700 ps clock and the 30 ps slew limit were refused, as they must be"
 
 slvt-share: checks-top-netlist
 	$(call slvt_share,$(CHECKS_OUT)/slvt_share,$(SLVT_LIMIT_PCT))

@@ -10,7 +10,7 @@ from common import Check, describe, main_guard, run_tool, session_faults
 
 CORNERS = {"slow": "WC", "typical": "TC", "fast": "BC"}
 FIGURES = ("tiles", "setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold_tns_ps",
-           "hold_failing", "unconstrained")
+           "hold_failing", "unconstrained", "slew_failing", "capacitance_failing")
 ANNOTATION = re.compile(r"^Found (\d+) (unannotated|partially unannotated) drivers\.$")
 DERATES = [re.compile(rf"^set_timing_derate -{side} {value} -{kind}_delay\s*$", re.M)
            for side, value in (("early", "0.95"), ("late", "1.05")) for kind in ("cell", "net")]
@@ -44,7 +44,7 @@ def read_session(label, lines):
             figures[words[1]] = float(words[2])
         elif line.startswith("path ") and len(words) == 6:
             paths.append(words[1:])
-        elif line.startswith(("reference ", "unconstrained ")):
+        elif line.startswith(("reference ", "unconstrained ", "limit ")):
             extra.append(line)
         else:
             match = ANNOTATION.match(line)
@@ -130,6 +130,9 @@ def body():
         if args.top_spef and annotation.get("partially unannotated", 0) > 0:
             check.fail(f"{label}: {annotation['partially unannotated']} drivers only partly annotated, "
                        "so the SPEF files and the netlists disagree")
+        for kind in ("slew", "capacitance"):
+            if figures.get(f"{kind}_failing", 0) > 0:
+                check.fail(f"{label}: {figures[f'{kind}_failing']:.0f} pins over the {kind} limit")
         if figures.get("unconstrained", 0) > 0:
             check.fail(f"{label}: {figures['unconstrained']:.0f} unconstrained endpoints")
 

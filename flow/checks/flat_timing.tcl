@@ -63,6 +63,20 @@ puts "figure hold_wns_ps [in_ps [sta::worst_slack_cmd min]]"
 puts "figure hold_tns_ps [in_ps [sta::total_negative_slack_cmd min]]"
 puts "figure hold_failing [sta::endpoint_violation_count min]"
 
+# slew and capacitance against the library's limits, which reach the cells inside the tiles here
+puts "figure slew_failing [sta::max_slew_violation_count]"
+puts "figure capacitance_failing [sta::max_capacitance_violation_count]"
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set shown 0
+foreach line [split $report "\n"] {
+  if {$shown < 20 && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+    puts "limit $pin $limit $value $slack"
+    incr shown
+  }
+}
+
 set unconstrained {}
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   set unconstrained [concat $unconstrained [lrange $error 1 end]]

@@ -12,11 +12,17 @@ set eco_repair {slew hold}
 # Setup is repaired with 20 ps of margin, since the long nets' new routes cost the register band's
 # read paths up to 16.5 ps (run top-signoff-1).
 set eco_setup_margin_ps 20
-set eco_hold_margin_ps 5
-# Every net is routed again (eco_open_all_nets below), so a net that the routed top left just under the
-# limit can end over it: wire12932/A went to 0.343 ns against 0.32 after the reroute of run top-eco-8,
-# whose repair had a margin of 10%.
-set eco_slew_margin_pct 20
+# A repair to 5 ps ended at +3.3 ps at FF after the reroute of run top-eco-9, so the repair keeps
+# 8 ps for a final 5.
+set eco_hold_margin_ps 8
+# Every net is routed again (eco_open_all_nets below), so a net that the routed top left under the
+# limit can end over it: wire12932/A went from 250.8 to 344.2 ps against 320 in the reroute of run
+# top-eco-9 (37% more, from coupling), and from under 288 to 343 ps in top-eco-8. A margin of 30%
+# leaves such a rise under the limit.
+set eco_slew_margin_pct 30
+# the library's slew limit (default_max_transition at every corner), set on the whole design during
+# the repair, since the tiles' timing models give their pins none
+set eco_block_input_slew_ps 320
 # The tiles' tied hit_data[41] pins have no timing arc, and their nets run up to 600 um to the
 # tile-return registers (up to 2.46 ns of slew in run top-signoff-6, which the repair did not see):
 # each such net gets this buffer at the pin, and pieces of at most this length after it. At 32 ohm and

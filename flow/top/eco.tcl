@@ -152,10 +152,44 @@ proc buffer_unarced_block_outputs {block crossed micron cell max_length_um slew_
   }
   puts "eco: $count block outputs without a timing arc took a buffer at the pin"
 }
+
+# nets over the limit less the margin, after repair_design
+proc slew_margin_nets {limit margin_pct} {
+  set ceiling [expr {$limit * (1.0 - $margin_pct / 100.0)}]
+  set nets [dict create]
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $ceiling} {
+        dict set nets [get_full_name $net] $net
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set scan_ports [get_ports {scan_en scan_mode}]
 if {"slew" in $eco_repair} {
+  # The tiles' models carry no slew limit on their pins, so the library's limit is set on the whole
+  # design here, and the scan ports are free: scan_en reached tile 7 with 2.59 ns (run top-eco-9).
+  set_max_transition $eco_block_input_slew_ps [current_design]
+  unset_case_analysis $scan_ports
   buffer_unarced_block_outputs $block $crossed $micron [cell_name $eco_block_pin_buffer $flop_vt] \
     $eco_block_pin_max_length_um $eco_slew_margin_pct
   repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+
+  # repair_design keeps a net whose wire estimate meets the margin while its extracted route does not
+  set left [slew_margin_nets $eco_block_input_slew_ps $eco_slew_margin_pct]
+  foreach net $left {
+    if {[llength [[sta::sta_to_db_net $net] getBTerms]] > 0} {
+      error "eco: [get_full_name $net] is over the slew margin and joins a port of the top"
+    }
+    puts "eco: [get_full_name $net] is still over [expr {100 - $eco_slew_margin_pct}]% of the slew limit; cut into pieces"
+    rsz::repair_net_cmd $net [expr {$eco_block_pin_max_length_um * 1e-6}] $eco_slew_margin_pct $eco_slew_margin_pct
+  }
+  puts "eco: [llength $left] nets cut after repair_design, [llength [slew_margin_nets $eco_block_input_slew_ps $eco_slew_margin_pct]] still over the margin"
+  set_case_analysis 0 $scan_ports
 }
 if {"setup" in $eco_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
@@ -163,7 +197,6 @@ if {"setup" in $eco_repair} {
 if {"hold" in $eco_repair} {
   # Hold is repaired with the scan ports free, so that the shift mode's paths from them are seen too:
   # both modes give those ports the same hold budget (-min 0 at the mean clock arrival).
-  set scan_ports [get_ports {scan_en scan_mode}]
   unset_case_analysis $scan_ports
   # As after the global route, the repair may break setup only where the settings allow it: on the
   # top (hold_breaks_setup 0) setup is left to the swaps, which cannot undo a hold buffer.
@@ -207,6 +240,7 @@ foreach inst $kept {
 foreach inst $refix {
   $inst setPlacementStatus FIXED
 }
+write_summary 5_3_1_repaired
 
 proc check_cleared_rows {block blockages micron} {
   foreach blockage $blockages {
