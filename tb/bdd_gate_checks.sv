@@ -108,6 +108,59 @@ module bdd_hit_pin_check (
 
 endmodule
 
+// gates that an idle tile must close
+// The mutant bench flattens the design and keeps only cell instance names, so this checker is bound
+// into the gate cell and finds its tile and gate from its own path. The profile gate is left out
+// because profile writes are taken in every state.
+module bdd_idle_gate_check (
+  input logic enable,
+  input logic gated_clk
+);
+
+  int port = -1;
+  string gate = "";
+  int edges = 0;
+  int seen = 0;
+
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    string path;
+    string gates [6];
+    int at;
+    path = $sformatf("%m");
+    gates = '{"u_root_gate", "u_detector_gate", "u_aligner_gate", "u_queue_gate", "u_check_gate", "u_token_gate"};
+    at = find(path, "u_tile");
+    if (at >= 0 && at + 6 < path.len() && path[at+6] >= "0" && path[at+6] <= "7") begin
+      foreach (gates[g]) begin
+        if (find(path, gates[g]) >= 0) begin
+          port = int'(path[at+6]) - int'("0");
+          gate = gates[g];
+        end
+      end
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    edges++;
+  end
+
+  // A gate below a closed one passes no edge whatever its enable, so the enable is judged too.
+  always @(negedge bdd_tb.clk) begin
+    if (port >= 0 && bdd_tb.port_idle(port) && (enable || edges != seen)) begin
+      bdd_tb.fail($sformatf("tile %0d: %s open while the port is idle (enable %b, %0d edges)", port, gate, enable,
+                            edges - seen));
+    end
+    seen = edges;
+  end
+
+endmodule
+
 bind bdd_grant_queue bdd_queue_gate_check u_queue_gate_check (
   .clk    (clk),
   .rst_n  (rst_n),
@@ -149,4 +202,9 @@ bind bdd_tile bdd_hit_pin_check u_hit_pin_check (
   .rst_n     (rst_n),
   .hit_valid (hit_valid),
   .hit_data  (hit_data)
+);
+
+bind ICGx2_ASAP7_75t_R bdd_idle_gate_check u_idle_gate_check (
+  .enable    (ENA),
+  .gated_clk (GCLK)
 );

@@ -697,6 +697,42 @@ module bdd_tb;
     last_out_cycle[p] = -1;
   endfunction
 
+  // idle ports, read by the clock gate checks
+  // A port is idle once every grant sent to it has been reported and fec_valid has stayed low. A burst
+  // still being forwarded would put a valid input word on fec_valid 11 cycles later, so the quiet
+  // stretch must also hold enough input words to rule one out.
+  localparam int IDLE_CYCLES = 32;
+  localparam int IDLE_WORDS = 16;
+  int idle_pending [PORTS] = '{default: 0};
+  int idle_cycles [PORTS] = '{default: 0};
+  int idle_words [PORTS] = '{default: 0};
+
+  function automatic void track_idle(logic grant, logic report, logic clear);
+    int grant_port;
+    int report_port;
+    grant_port = int'(mac_gnt_data[2:0]);
+    report_port = int'(mac_rpt_data[2:0]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (clear) begin
+        idle_pending[p] = 0;
+      end else begin
+        if (grant && grant_port == p) idle_pending[p]++;
+        if (report && report_port == p && idle_pending[p] > 0) idle_pending[p]--;
+      end
+      if (clear || idle_pending[p] != 0 || fec_valid[p] || (report && report_port == p)) begin
+        idle_cycles[p] = 0;
+        idle_words[p] = 0;
+      end else begin
+        idle_cycles[p]++;
+        if (eq_valid[p]) idle_words[p]++;
+      end
+    end
+  endfunction
+
+  function automatic logic port_idle(int p);
+    return idle_cycles[p] >= IDLE_CYCLES && idle_words[p] >= IDLE_WORDS;
+  endfunction
+
   function automatic void check_cycle();
     logic armed;
     logic in_quiet;
@@ -709,6 +745,8 @@ module bdd_tb;
     for (int p = 0; p < PORTS; p++) begin
       check_fec(p);
     end
+    track_idle(mac_gnt_valid && mac_gnt_ready && !in_quiet, mac_rpt_valid && mac_rpt_ready && !in_quiet,
+               !armed || reset_window);
     if (trace && cycle >= core_fall_cycle && cycle <= core_fall_cycle + 8) begin
       $display("trace cycle %0d: in reset, gnt_ready %b rpt_valid %b fec_valid %b", cycle, mac_gnt_ready,
                mac_rpt_valid, fec_valid);
