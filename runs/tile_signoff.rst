@@ -138,3 +138,56 @@ enable held at 1 (two draws), the lost reset of the hit resolver's stage 7
 valid, and a constant in the window control's ``window_next``. None lies in
 the new gates. The tile's top-level figures, such as power and the
 partial-load share, need the rebuilt top and are not judged here.
+
+Fifth run: the idle gate check
+==============================
+
+The gate checkers bound in by the second bench only checked that a closed
+gate loads nothing, so a gate enable held at 1 changed only power and
+survived. The mutant bench flattens the design and keeps only the names of
+cell instances, so a checker bound into a module of the RTL attaches to
+nothing there. The new checker (``bdd_idle_gate_check`` in
+``tb/bdd_gate_checks.sv``) is bound into the clock gate cell itself and finds
+its tile and gate from its own instance path. While a port is idle, the root,
+detector, aligner, queue, check and token gates must hold their enable low and
+pass no edge. The bench counts a port as idle once every grant sent to it has
+been reported and ``fec_valid`` has stayed low for 32 cycles over at least 16
+valid input words, which rules out a burst still in the delay line. The
+profile gate is not judged, since profile writes are taken in any state.
+
+Each caught survivor was first applied by hand to a copy of the RTL and to a
+copy of the sign-off's flattened mutant netlist, where the bench failed in
+``test=idle`` (aligner enable), ``test=partial`` and ``test=frames`` (the
+window flag), and the unmutated netlists passed every test. Run
+tile-signoff-5 is ``make signoff-tile THREADS=3`` at commit 6adf23d, on the
+database of tile-signoff-4 (no stage was rebuilt)::
+
+    PASS  mutants      2 of 2 items passed, 2391 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 25 (all): rtl/tile/bdd_hit_resolver.sv:159: u_detector.u_hit_resolver.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_detector.u_hit_resolver.s7_valid
+    SIGNOFF PASS bdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - tile-signoff-4
+     - tile-signoff-5
+   * - all, caught
+     - 27 of 30 (one by time-out)
+     - 29 of 30
+   * - control, caught
+     - 19 of 20
+     - 20 of 20
+   * - lines, branches
+     - 99.6%, 99.5%
+     - 99.6%, 99.5%
+
+Mutant 7 (``window_word`` held at 1), which had only run past the bench's time
+limit, now fails at cycle 94 in every test. The one survivor, the lost reset of
+the hit resolver's stage 7 valid, differs only in the first cycle of a reset:
+the second edge clears it from stage 6, which is itself in reset by then, and
+in that cycle only reset registers read it. A tile reset of the interface's
+minimum length (50 ns) holds every gate open for about 53 edges, so no
+legal reset shows it, and no check can name the register in the flattened
+mutant bench. The same reasoning was not proved formally.

@@ -729,3 +729,78 @@ Flat timing (both netlists, each SPEF)::
 SLVT is 0.51% of all instances (top 851 of 24,675, 3.45%; tile 64 of
 30,220, 0.21%). The top's hand-off views were written again from this
 database (``make -f flow/top.mk top-views``, one session a corner).
+
+Slew at the tiles' pins and a wider margin (run top-eco-10)
+==========================================================
+
+The own flat timing check now also counts the pins over the library's slew
+and capacitance limits, which in the flat netlist reach the cells inside the
+tiles. On top-eco-9's final database (run flat-slew-probe, the check of
+commit 52a1c0e run by hand on 3 threads) it failed at every mode and corner::
+
+    limit u_tile7/scan_enable_tree/A 320.00 2589.39 -2269.39
+    limit u_tile0/scan_enable_tree/A 320.00 1355.65 -1035.65
+    limit wire12932/A 320.00 344.21 -24.21
+    flat_timing FAIL: func slow: 9 pins over the slew limit; func fast: 9 pins over the slew limit; shift slow: 9 pins over the slew limit; shift fast: 9 pins over the slew limit
+
+The first eight are the tiles' scan enable buffers, behind the one top net
+that takes ``scan_en`` down the column of tiles (1.36 ns at tile 0, 2.59 ns
+at tile 7). The tiles' timing models give their input pins no slew limit, so
+neither sign-off nor the ECO's repair, which judge the top's own cells, saw
+them, and in ``func`` the net is held constant as well. The ninth is the
+pin that top-signoff-7 failed.
+
+The ECO (commit 52a1c0e) now sets the library's limit (320 ps, the
+``default_max_transition`` of every corner) on the whole design during its
+slew repair and frees the scan ports for it, so that the tiles' pins count.
+Its slew margin is 30% in place of 20%: the full reroute raised
+``wire12932/A`` by 37% (250.8 to 344.2 ps), and a margin of 30% leaves such a
+rise under the limit. After ``repair_design``, each net still over the
+margin is given to the resizer's per-net repair with the 100 um length limit,
+and the hold margin is 8 ps in place of 5, since a repair to 5 ps had ended
+at +3.3 ps after the reroute. ``make -f flow/top.mk top-gds`` (12 threads)
+redid the ECO, the swaps, the finish and the GDS from top-rebuild-2's routed
+database::
+
+    [INFO RSZ-0034] Found 86 slew violations.
+    [INFO RSZ-0039] Resized 24 instances.
+    [INFO RSZ-0038] Inserted 121 buffers in 71 nets.
+    eco: 82 nets cut after repair_design, 0 still over the margin
+    [INFO RSZ-0032] Inserted 41 hold buffers.
+    eco: 368 nets routed again (368 on changed cells, 0 long ones)
+
+Of the 82 nets that read over the margin right after ``repair_design``, the
+per-net repair put one buffer on 8 (long wires) and none on the rest; after
+it no net read over the margin. The log line says that all 82 were cut, which
+overstates it. Before the route, on the routing stage's parasitics and
+estimates for the changed nets, setup read -38.1 ps and hold +8.0 ps. The
+full route took 95 minutes, with 8,530, 1,192, 695, 8 and 0 violations after
+its passes. On the ECO's own extraction, with the tiles' pins counted, no pin
+was over the slew limit; setup read -48.4 ps and hold +3.1 ps, at the write
+pointer into port 5's SRAM. The swaps took setup to +15.5 ps in six rounds
+(109 cells) and left hold at +3.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-eco-9
+     - top-eco-10
+   * - slew repair: slews found, cells resized, buffers
+     - 29, 13, 28 (+33 at the arcless pins)
+     - 86, 24, 121 (+33 at the arcless pins, +8 per-net)
+   * - hold buffers
+     - 13
+     - 41
+   * - detailed route
+     - 101 minutes, 0 violations
+     - 95 minutes, 0 violations
+   * - own extraction after the route: setup, hold, pins over the slew limit
+     - -49.8 ps, +3.3 ps, 1 (tiles' pins not counted)
+     - -48.4 ps, +3.1 ps, 0 (tiles' pins counted)
+   * - after the swaps: cells swapped, setup, hold
+     - 132, +15.1 ps, +3.3 ps
+     - 109, +15.5 ps, +3.1 ps
+   * - instances after the ECO
+     - 24,451
+     - 24,580
