@@ -63,6 +63,12 @@ without the clock port's driving cell, so it carries neither another corner's
 delays nor that cell's delay twice. The SRAM's own LEF and Liberty are the
 PDK platform's and are not part of the hand-off.
 
+The Liberty views give the input pins no slew limit. Each input must still
+be driven within the library's 320 ps at every corner, because the pin leads
+straight to the block's own buffers, and the timing engine does not check it
+at the boundary. The top drives the tiles' pins so, and its ECO repairs
+against that limit.
+
 Pin orders
 ==========
 

@@ -608,6 +608,61 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 334 after the first pass
      - 
+   * - flat-slew-probe
+     - own flat timing check with its new slew and capacitance count, on top-eco-9's final database, 3 threads
+     - 52a1c0e
+     - flat timing: FAIL on 9 pins over the slew limit (eight tiles' scan enable inputs, up to 2.59 ns, and wire12932/A)
+     - 
+     - flat +3.6
+     - 
+     - flat +3.3
+     - 
+     - 
+     - 
+   * - top-eco-10
+     - ECO with the library's slew limit on the tiles' pins, slew margin 30%, hold margin 8 ps; ``make -f flow/top.mk top-gds``
+     - 52a1c0e
+     - ECO (121 repair buffers, 8 per-net buffers, 41 hold buffers), route 95 minutes, swaps (109), GDS
+     - 24,580
+     - +15.5 (models, own extraction)
+     - 0.0
+     - +3.1 (scan ports free)
+     - 0
+     - 0 router violations
+     - 
+   * - tile-signoff-5
+     - tile, whole sign-off with the idle gate check in the bench (``make signoff-tile``, 3 threads), database of tile-signoff-4
+     - 6adf23d
+     - sign-off: PASS (mutants 29 of 30, control 20 of 20)
+     - 30,220
+     - +14.2
+     - 0.0
+     - +3.6 (FF)
+     - 
+     - 0 judged
+     - 4,482.6
+   * - top-signoff-8
+     - top, whole sign-off of top-eco-10 (``make signoff-top``, 9 threads)
+     - b74e9b6
+     - sign-off: PASS (30 checks)
+     - 24,804
+     - +15.5 (func SS)
+     - 0.0
+     - +3.1 (FF, both modes)
+     - 
+     - deck clean in 206 of 1,027 windows
+     - 3,854.4
+   * - gl-eco-10
+     - own gate-level and static checks on top-signoff-8's database (``make -k gatelevel``, ``make -k checks``, 3 threads each)
+     - 6adf23d
+     - partial 28.43%, idle 5.55%, SRAM enable 0.382%, scan shift, flat timing with slews, SLVT 0.51%: all PASS
+     - 
+     - flat +3.8
+     - 
+     - flat +3.1
+     - 
+     - 
+     - 
 
 Records:
 
@@ -615,7 +670,7 @@ Records:
 * ``tile_placement.rst``: the scan enable tree and the tile grid's IR estimate
 * ``tile_route.rst``: the tile's clock tree and routing
 * ``top_placement.rst``: the top's first placement and floorplan IR estimate
-* ``tile_signoff.rst``: the tile's two whole sign-off runs
+* ``tile_signoff.rst``: the tile's whole sign-off runs
 * ``top_clock_tree.rst``: the top's clock structure, its clock pin slew, and the global router's view of the tiles
 * ``top_route.rst``: the top's detailed routes, where their violations lie, the router's crash and the ECO
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them

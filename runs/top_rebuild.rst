@@ -731,7 +731,7 @@ SLVT is 0.51% of all instances (top 851 of 24,675, 3.45%; tile 64 of
 database (``make -f flow/top.mk top-views``, one session a corner).
 
 Slew at the tiles' pins and a wider margin (run top-eco-10)
-==========================================================
+===========================================================
 
 The own flat timing check now also counts the pins over the library's slew
 and capacitance limits, which in the flat netlist reach the cells inside the
@@ -804,3 +804,80 @@ pointer into port 5's SRAM. The swaps took setup to +15.5 ps in six rounds
    * - instances after the ECO
      - 24,451
      - 24,580
+
+Sign-off of top-eco-10 (run top-signoff-8)
+==========================================
+
+``make signoff-top`` (9 threads; its ``top-gds`` had nothing to redo). A
+first run with the pending row still in place failed only on that row
+(``nothing fails under the pending row bdd_top:electrical: remove the row``)
+and was stopped; the row was removed and the run started again::
+
+    PASS  electrical   13 of 13 items passed, 259 s
+    PASS  slack        36 of 36 items passed, 260 s
+    PASS  mutants      2 of 2 items passed, 1030 s
+    PASS  ir           2 of 2 items passed, 1103 s
+    PASS  drc          3 of 3 items passed, 2592 s
+            note: the deck ran on 206 of the die's 1027 windows; --seed draws others
+    SIGNOFF PASS bdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-7
+     - top-signoff-8
+   * - setup, func SS / shift SS
+     - +15.5 / +174.0 ps
+     - +15.5 / +175.4 ps
+   * - hold, SS / TT / FF (both modes)
+     - +11.7 / +8.0 / +3.3 ps
+     - +19.9 / +11.7 / +3.1 ps
+   * - worst slew (limit 0.32 ns)
+     - 0.344 ns, ``wire12932/A``
+     - 0.234 ns, ``_16470_/A2``
+   * - IR drop, VDD / VSS
+     - 1.07% / 1.26%
+     - 1.07% / 1.26%
+   * - mutants, all and control
+     - 
+     - 29 of 30, 20 of 20
+   * - lines, branches
+     - 
+     - 99.1%, 99.1%
+   * - placed cells, utilization
+     - 
+     - 24,804, 82.3%
+
+The worst hold, at FF, runs from port 5's ring write pointer into its SRAM's
+address (``write_pointer[4]`` to ``addr_in[4]``), where the SRAM's typical
+view carries twice the derate. The one surviving mutant inverts the
+condition that loads the noise estimator's ``scale`` in tile 2. The loaded
+value differs only in the cycle after a window's first word, and the
+threshold reads ``scale`` at least two cycles later than that, after the
+window's own copy. The interface's limit on the estimate length against the
+preamble (*Grants and search windows*) keeps the next window's copy later
+still, so no legal profile shows the change. That argument was not proved
+formally. DRC passed on the default draw of windows, and a second draw was
+not run on this GDS.
+
+Own checks on the same database (run gl-eco-10)
+===============================================
+
+``make -k gatelevel GL_CPUS=9-11 GL_THREADS=3`` and ``make -k checks
+CHECKS_CPUS=12-14 CHECKS_THREADS=3``, every check PASS. The power figures
+are those of gl-eco-9 to the hundredth of a milliwatt (peak 157.21 mW, idle
+8.73 mW or 5.55%, partial 44.70 mW or 28.43%), and every SRAM is enabled in
+0.382% of cycles. Flat timing (both netlists, each SPEF), now with no pin
+over the slew or capacitance limit::
+
+    mode   corner    setup WNS        TNS  fails   hold WNS        TNS  fails unconstr  unannot
+    func   slow            3.8        0.0      0       13.0        0.0      0        0      234
+    func   fast          175.3        0.0      0        3.1        0.0      0        0      234
+    shift  slow          159.9        0.0      0       13.0        0.0      0        0      234
+    shift  fast          421.7        0.0      0        3.1        0.0      0        0      234
+
+SLVT is 0.51% of all instances (top 841 of 24,804, 3.39%; tile 64 of
+30,220, 0.21%). The top's hand-off views were written again from this
+database (``make -f flow/top.mk top-views``, one session a corner), and
+``runs/bdd_top_route.png`` was drawn from its GDS.
