@@ -652,6 +652,17 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - deck clean in 206 of 1,027 windows
      - 3,854.4
+   * - clean-tile
+     - tile from a clean clone to GDS (``make -f flow/Makefile tile-gds THREADS=12``)
+     - 9b05abf
+     - GDS in 24 minutes; netlists, DEF and SPEF equal to the kept build's
+     - 30,220
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - gl-eco-10
      - own gate-level and static checks on top-signoff-8's database (``make -k gatelevel``, ``make -k checks``, 3 threads each)
      - 6adf23d

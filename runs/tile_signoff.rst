@@ -191,3 +191,15 @@ in that cycle only reset registers read it. A tile reset of the interface's
 minimum length (50 ns) holds every gate open for about 53 edges, so no
 legal reset shows it, and no check can name the register in the flattened
 mutant bench. The same reasoning was not proved formally.
+
+Rebuild from a clean checkout (run clean-tile)
+==============================================
+
+A clean clone at commit 9b05abf, with an empty build folder, ran ``make -f
+flow/Makefile tile-gds THREADS=12 TILE_CPUS=3-14`` from synthesis to GDS in
+24 minutes, beside other jobs. Its synthesized netlist, placed DEF, final
+DEF, final netlist and SPEF are the same as those of the kept build (run
+tile-route-2, also at 12 threads), but for the SPEF's date line. The GDS
+differs only in the dates of its library and of its 87 structures (696
+bytes). The tile's views and sign-off were not run on this build, and the
+top was not rebuilt from a clean checkout.
