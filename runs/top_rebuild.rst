@@ -881,3 +881,11 @@ SLVT is 0.51% of all instances (top 841 of 24,804, 3.39%; tile 64 of
 30,220, 0.21%). The top's hand-off views were written again from this
 database (``make -f flow/top.mk top-views``, one session a corner), and
 ``runs/bdd_top_route.png`` was drawn from its GDS.
+
+``make -k own-checks`` (12 threads) then ran the four-state reset check, the
+same checks again and every planted fault on this database, and exited with
+status 0. The flat timing check's planted fault, now with a 30 ps slew limit
+beside the 700 ps clock, was refused on both counts::
+
+    flat_timing FAIL: func slow setup -229.0 ps, TNS -1823758.2 ps; func slow: 437615 pins over the slew limit
+    flat timing: the 700 ps clock and the 30 ps slew limit were refused, as they must be
