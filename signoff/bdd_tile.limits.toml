@@ -36,3 +36,9 @@ min = 24.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline at RTL freeze: the 3:2 rectangle that 52% starting utilization of the
+# synthesized cells (with their scan flops) gives, 8,462.8 um2 as built; rounding only
+[[goal]]
+figure = "die_area_um2"
+max = 8500

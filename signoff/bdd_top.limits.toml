@@ -95,3 +95,9 @@ min = 24.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline at RTL freeze: the tile column (eight tiles at the 52% tile outline, seven
+# channels under 10 um, port buffer strips) under the SRAM band, 96,206.7 um2 as built
+[[goal]]
+figure = "die_area_um2"
+max = 96700
