@@ -32,9 +32,95 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 read_spef $build/6_final.spef
 
+# the tile's own power at the peak workload's input activity, for the top's IR estimate
+if {$corner eq "TC"} {
+  set_power_activity -input -activity $ir_input_activity
+  foreach port {scan_en scan_mode rst_n} {
+    set_power_activity -input_port $port -activity 0
+  }
+  set power [lindex [sta::design_power [sta::cmd_scene]] 3]
+  set handle [open $views/${design}_power.txt w]
+  puts $handle [format "%.6f" $power]
+  close $handle
+  puts [format "views: %s power %.2f mW at %s" $design [expr {$power * 1e3}] $corner]
+}
+
+# The scan ports are left free, so that the model keeps their arcs for the shift mode; the user's
+# case analysis on them disables those arcs in func.
+foreach port [get_ports -quiet {scan_en scan_mode}] {
+  unset_case_analysis $port
+}
+
 set tag [dict get {WC slow TC typical BC fast} $corner]
 set liberty $views/${design}_$tag.lib
 write_timing_model -library_name ${design}_$tag -cell_name $design $liberty
+
+# write_timing_model leaves the derates out. The user derates the model's delay arcs but never its
+# checks, so each check arc gets the change that the derates make to its pin's worst slack here.
+proc worst_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set inputs [all_inputs -no_clocks]
+set derated [dict create]
+foreach port $inputs {
+  foreach edge {rise fall} {
+    dict set derated [get_full_name $port],$edge [list [worst_slack -${edge}_from $port -path_delay max] \
+      [worst_slack -${edge}_from $port -path_delay min]]
+  }
+}
+unset_timing_derate
+set arcs {}
+foreach port $inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    lassign [dict get $derated $name,$edge] setup_derated hold_derated
+    set setup [worst_slack -${edge}_from $port -path_delay max]
+    set hold [worst_slack -${edge}_from $port -path_delay min]
+    foreach {kind plain with} [list setup_rising $setup $setup_derated hold_rising $hold $hold_derated] {
+      if {($plain eq "") != ($with eq "")} {
+        error "views: $name $edge has a $kind path only with or only without derates"
+      }
+      if {$plain ne ""} {
+        lappend arcs [format "check %s %s %s %.3f" $name $kind $edge [expr {$plain - $with}]]
+      }
+    }
+  }
+}
+
+# The model's clock-to-output arcs missed flat timing by up to 11 ps, so each table is shifted to the
+# flat path at one load: the longest path in the slow view, where setup binds, and the shortest in
+# the others, where hold does.
+# The arrival counts from the clock's rising edge at its source, and the period goes with it for
+# the arcs that launch on the falling edge.
+proc output_arrival {port edge min_max} {
+  set paths [find_timing_paths -unconstrained -${edge}_to $port -path_delay $min_max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  return [list $arrival [get_property [get_property $path startpoint_clock] period]]
+}
+set load_ff 1.44
+set_load $load_ff [all_outputs]
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    set arrival [output_arrival $port $edge [expr {$tag eq "slow" ? "max" : "min"}]]
+    if {$arrival ne ""} {
+      lappend arcs [format "delay %s %s %.3f %g %.3f" [get_full_name $port] $edge {*}[linsert $arrival 1 $load_ff]]
+    }
+  }
+}
+set handle [open $views/${design}_$tag.arcs w]
+puts $handle [join $arcs \n]
+close $handle
 
 # write_timing_model lists the supply pins as signal inputs, so they become pg_pins
 set handle [open $liberty]
@@ -59,20 +145,11 @@ if {![regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1[join $supplies \n]\n" text]}
 set handle [open $liberty w]
 puts -nonewline $handle $text
 close $handle
-puts "views: $liberty"
 
-# the tile's own power at the peak workload's input activity, for the top's IR estimate
-if {$corner eq "TC"} {
-  set_power_activity -input -activity $ir_input_activity
-  foreach port {scan_en scan_mode rst_n} {
-    set_power_activity -input_port $port -activity 0
-  }
-  set power [lindex [sta::design_power [sta::cmd_scene]] 3]
-  set handle [open $views/${design}_power.txt w]
-  puts $handle [format "%.6f" $power]
-  close $handle
-  puts [format "views: %s power %.2f mW at %s" $design [expr {$power * 1e3}] $corner]
-}
+# pin limits: the cells' default_max_transition (320 ps at every corner) at the inputs, and at the
+# outputs the load at which the pin's own transition reaches it
+exec python3 flow/liberty_limits.py $liberty --arcs $views/${design}_$tag.arcs --slew-limit 320 >@ stdout
+puts "views: $liberty"
 
 # abstract, netlist and parasitics once, beside the slow model
 if {$corner eq "WC"} {
