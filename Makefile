@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff signoff-tile signoff-top own-checks views clean
+.PHONY: signoff-tile-beside top-build signoff-top-beside own-checks-beside
 
 # ci entry
 test: model-test xcheck bench early plan-check
@@ -46,21 +47,37 @@ runs/bdd_tile_route.png: build/bdd_tile/6_final.gds flow/gds_image.py
 runs/bdd_top_route.png: build/bdd_top/6_final.gds flow/gds_image.py
 	$(PYTHON) flow/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 300 M2 M3 M4 M5 M6 M7
 
-# Every level from its sources to GDS, sign-off of each, then the project's own checks. It takes
-# hours. Each part runs even when an earlier one fails, and the target fails if any did.
+# Every level from its sources to GDS, sign-off of each, then the project's own checks. The tile's
+# sign-off runs beside the top's build, which reads only the tile's views, and the own checks beside
+# the top's sign-off, each on cores of its own. Each part runs even when an earlier one fails, and
+# the target fails if any did. Stage wall times go to build/stage_times.txt.
+TIMED := flow/timed.sh build/stage_times.txt
 signoff:
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -f flow/Makefile tile-gds tile-views TILE_CPUS=0-11 THREADS=12 || status=1; \
+	$(MAKE) -k -j2 signoff-tile-beside top-build || status=1; \
+	$(MAKE) -k -j2 signoff-top-beside own-checks-beside || status=1; \
 	exit $$status
 
 signoff-tile: tile-gds tile-views
-	$(SIGNOFF) run signoff/bdd_tile.toml -j $(THREADS) --record --out build/signoff/bdd_tile
+	$(TIMED) signoff_tile $(SIGNOFF) run signoff/bdd_tile.toml -j $(THREADS) --record --out build/signoff/bdd_tile
 
 signoff-top:
 	$(MAKE) -f flow/top.mk top-gds
-	$(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
+	$(TIMED) signoff_top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
+
+# the parallel parts of signoff, with their cores
+signoff-tile-beside:
+	$(TIMED) signoff_tile taskset -c 12-14 $(SIGNOFF) run signoff/bdd_tile.toml -j 3 --record --out build/signoff/bdd_tile
+
+top-build:
+	$(MAKE) -j1 -f flow/top.mk top-gds top-views THREADS=12 CPUS=0-11
+
+signoff-top-beside:
+	$(TIMED) signoff_top taskset -c 0-8 $(SIGNOFF) run signoff/bdd_top.toml -j 9 --record --out build/signoff/bdd_top
+
+own-checks-beside:
+	$(TIMED) own_checks $(MAKE) -j1 -k own-checks CHECKS_CPUS=9-11 CHECKS_THREADS=3 GL_CPUS=12-14 GL_THREADS=3
 
 # both levels' hand-off views in one folder
 VIEWS := build/views

@@ -63,11 +63,39 @@ without the clock port's driving cell, so it carries neither another corner's
 delays nor that cell's delay twice. The SRAM's own LEF and Liberty are the
 PDK platform's and are not part of the hand-off.
 
-The Liberty views give the input pins no slew limit. Each input must still
-be driven within the library's 320 ps at every corner, because the pin leads
-straight to the block's own buffers, and the timing engine does not check it
-at the boundary. The top drives the tiles' pins so, and its ECO repairs
-against that limit.
+Timing models
+-------------
+
+The timing engine writes each model without the constraints' 5% derates. A
+user of the model derates its delay arcs as it derates any cell, but never its
+setup and hold arcs, so the derates are folded into those arcs where the views
+are written: each check arc is moved by the difference that the derates make
+to the worst slack from its pin inside the block (26 to 39 ps at SS in the
+tile). The clock-to-output arcs carry no derate, since the user applies its
+own. Their tables are set to the block's flat timing at the first load of
+their index: the longest path in the SS view, where setup binds, and the
+shortest in the TT and FF views, where hold binds (8 to 21 ps below the
+engine's own tables in the tile). The user must therefore apply 5% early and
+late cell derates to the block as to its own cells, and no derate to its
+checks. The scan ports are free while a model is written, so the models time
+``scan_en`` for the shift mode, and case analysis on it in ``func`` disables
+those arcs.
+
+The project's model check (``make model-check``) compares timing on the
+models with flat timing of the same endpoints, for each pin group of the tile
+and of the top, in both modes, setup at SS and hold at FF.
+
+Pin limits
+----------
+
+Every input pin of both levels' views carries the cells' slew limit of 320 ps,
+and every output pin the load at which its own transition tables reach that
+slew (about 55 fF at SS for the tile's outputs), so a user's timing engine
+judges the drive of each input and the load on each output. The top's
+sign-off judges slew at every tile pin against these limits, and its repair
+works to them, with the same limit set on the whole design as a second guard.
+An output without a timing arc (the tile's tied ``hit_data[41]``) gets the
+least limit of the others.
 
 Pin orders
 ==========

@@ -9,6 +9,7 @@ export THREADS
 TILE_CPUS ?= 6-11
 TILE_PIN := taskset -c $(TILE_CPUS)
 include flow/content.mk
+TIMED := flow/timed.sh build/stage_times.txt
 
 TILE_BUILD := build/bdd_tile
 TILE_VIEWS := $(TILE_BUILD)/views
@@ -23,27 +24,27 @@ SWEEP_BITS ?= 24 28 32 36 40
 # $(call yosys_stage,settings,build): synthesis into build/1_synth.v
 define yosys_stage
 	@mkdir -p $(2)/logs
-	SETTINGS=$(1) BUILD=$(2) $(TILE_PIN) $(YOSYS) -c flow/synth.tcl > $(2)/logs/1_synth.log 2>&1 \
+	$(TIMED) tile_1_synth env SETTINGS=$(1) BUILD=$(2) $(TILE_PIN) $(YOSYS) -c flow/synth.tcl > $(2)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(2)/logs/1_synth.log; exit 1; }
 endef
 
 # $(call views_stage,corner,tag)
 define views_stage
 	@mkdir -p $(TILE_BUILD)/logs
-	SETTINGS=$(TILE_SETTINGS) BUILD=$(TILE_BUILD) CORNER=$(1) $(TILE_PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(TIMED) tile_views_$(2) env SETTINGS=$(TILE_SETTINGS) BUILD=$(TILE_BUILD) CORNER=$(1) $(TILE_PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/views.tcl > $(TILE_BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$(2).log; exit 1; }
 endef
 
 # $(call sdc_view,mode)
 define sdc_view
-	SETTINGS=$(TILE_SETTINGS) BUILD=$(TILE_BUILD) SIGNOFF_MODE=$(1) $(TILE_PIN) $(OPENROAD) -exit -no_init \
+	$(TIMED) tile_views_$(1) env SETTINGS=$(TILE_SETTINGS) BUILD=$(TILE_BUILD) SIGNOFF_MODE=$(1) $(TILE_PIN) $(OPENROAD) -exit -no_init \
 	  flow/sdc_view.tcl > $(TILE_BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(TILE_BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
 # $(call openroad_stage,settings,build,script,log)
 define openroad_stage
 	@mkdir -p $(2)/logs
-	SETTINGS=$(1) BUILD=$(2) $(TILE_PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
+	$(TIMED) tile_$(4) env SETTINGS=$(1) BUILD=$(2) $(TILE_PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
 	  || { grep -v STA-1212 $(2)/logs/$(4).log | tail -20; exit 1; }
 endef
 
@@ -106,7 +107,7 @@ $(TILE_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
-	$(TILE_PIN) klayout -zz -rd design_name=bdd_tile -rd in_def=$(TILE_BUILD)/6_final.def \
+	$(TIMED) tile_gds $(TILE_PIN) klayout -zz -rd design_name=bdd_tile -rd in_def=$(TILE_BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }

@@ -10,6 +10,7 @@ export THREADS
 
 PIN := taskset -c $(CPUS)
 include flow/content.mk
+TIMED := flow/timed.sh build/stage_times.txt
 TILE_BUILD := build/bdd_tile
 TILE_SETTINGS := flow/settings/bdd_tile.tcl
 TILE_VIEWS := $(TILE_BUILD)/views
@@ -25,7 +26,7 @@ TILE_SDC := constraints/bdd_tile.sdc
 # $(call flow_openroad,settings,build,script,log): a stage script shared with the tile flow
 define flow_openroad
 	@mkdir -p $(2)/logs
-	SETTINGS=$(1) BUILD=$(2) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
+	$(TIMED) top_$(4) env SETTINGS=$(1) BUILD=$(2) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
 	  || { grep -v STA-1212 $(2)/logs/$(4).log | tail -20; exit 1; }
 endef
 
@@ -33,14 +34,14 @@ TOP_VIEWS := $(TOP_BUILD)/views
 
 # $(call top_views,corner,tag)
 define top_views
-	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) CORNER=$(1) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(TIMED) top_views_$(2) env SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) CORNER=$(1) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/views.tcl > $(TOP_BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$(2).log; exit 1; }
 endef
 
 # $(call top_openroad,settings,build,script,log)
 define top_openroad
 	@mkdir -p $(2)/logs
-	SETTINGS=$(1) BUILD=$(2) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/top/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
+	$(TIMED) top_$(4) env SETTINGS=$(1) BUILD=$(2) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/top/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
 	  || { grep -v STA-1212 $(2)/logs/$(4).log | tail -20; exit 1; }
 endef
 
@@ -59,7 +60,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/1_synth.v: $(call content,$(TOP_RTL)) $(call content,$(TOP_SETTINGS)) $(call content,flow/synth.tcl) $(call content,flow/platform.tcl)
 	@mkdir -p $(TOP_BUILD)/logs
-	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) $(PIN) $(YOSYS) -c flow/synth.tcl > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	$(TIMED) top_1_synth env SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) $(PIN) $(YOSYS) -c flow/synth.tcl > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call content,$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TOP_PINS)) $(call content,flow/top/floorplan.tcl)
@@ -68,7 +69,7 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(call content,$(TILE_VIE
 # plain flops to scan flops, the tile flow's own step
 $(TOP_BUILD)/2_2_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb $(call content,flow/scan.tcl)
 	@mkdir -p $(TOP_BUILD)/logs
-	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scan.tcl > $(TOP_BUILD)/logs/2_2_scan.log 2>&1 \
+	$(TIMED) top_2_2_scan env SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scan.tcl > $(TOP_BUILD)/logs/2_2_scan.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/2_2_scan.log; exit 1; }
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_2_scan.odb $(call content,flow/top/pdn.tcl)
@@ -96,14 +97,14 @@ $(TOP_BUILD)/4_1_band.odb: $(TOP_BUILD)/3_place.odb $(call content,$(TOP_BACK_EN
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_band.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/trunk.tcl) $(call content,flow/summary.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),trunk,4_2_trunk)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END)) $(call content,flow/global_route.tcl)
-	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),global_route,5_1_grt)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/global_route.tcl flow/top/repair.tcl)
+	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),global_route,5_1_grt)
 
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef &: $(TOP_BUILD)/5_1_grt.odb $(call content,$(TOP_BACK_END)) $(call content,flow/route.tcl)
 	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),route,5_2_route)
 
 $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef &: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(call content,$(TOP_BACK_END)) \
-  $(call content,flow/settings/bdd_top_eco.tcl flow/top/eco.tcl)
+  $(call content,flow/settings/bdd_top_eco.tcl flow/top/eco.tcl flow/top/repair.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),eco,5_3_eco)
 
 $(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef \
@@ -126,7 +127,7 @@ $(TOP_VIEWS)/bdd_top_fast.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spe
 	$(call top_views,BC,fast)
 
 $(TOP_VIEWS)/bdd_top_%.sdc: $(TOP_BUILD)/6_final.odb $(call content,$(TOP_SDC)) $(call content,flow/sdc_view.tcl)
-	SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) SIGNOFF_MODE=$* $(PIN) $(OPENROAD) -exit -no_init \
+	$(TIMED) top_views_$* env SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) SIGNOFF_MODE=$* $(PIN) $(OPENROAD) -exit -no_init \
 	  flow/sdc_view.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
 
 top-views: $(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib $(TOP_VIEWS)/bdd_top_typical.lib $(TOP_VIEWS)/bdd_top_fast.lib \
@@ -141,7 +142,7 @@ $(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(call 
 
 # The kit's SRAM abstract has no layout, so its cells stay empty in the stream.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TILE_BUILD)/6_final.gds
-	GDS_ALLOW_EMPTY=fakeram_256x64 $(PIN) klayout -zz -rd design_name=bdd_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	$(TIMED) top_gds env GDS_ALLOW_EMPTY=fakeram_256x64 $(PIN) klayout -zz -rd design_name=bdd_top -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_BUILD)/6_final.gds" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }

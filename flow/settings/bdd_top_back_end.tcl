@@ -20,8 +20,11 @@ set balance_limit 40
 
 # timing repair from the tree on, at both corners
 set corners {slow WC fast BC}
-set setup_margin_routed_ps 5
-set hold_margin_ps 10
+# Setup read 42 ps worse after the detailed route than at the global route, and hold 7.3 ps worse
+# (+9.4 to +2.1 ps, run top-rebuild-2). The global route's repair keeps 20 ps for setup, the rest
+# being left to the threshold swaps, and 13 ps for hold, for 5 ps after the only detailed route.
+set setup_margin_routed_ps 20
+set hold_margin_ps 13
 
 # routing
 set blocks_crossed {bdd_tile}
@@ -37,6 +40,18 @@ set route_critical_uncertainty_ps 222
 # buffers (at SS) on mac_rpt_ready and left setup at -126.4 ps (run top-rebuild-1); held to it, the
 # same stage ended at -2.9 ps with hold at +9.4 ps (run top-rebuild-2).
 set hold_breaks_setup 0
+
+# Slew is repaired at the global route with the tiles' pins judged by their views' limits, and with the
+# library's limit on the whole design as a second guard. A full reroute raised one net's slew by 37%
+# (run top-eco-9), so the margin is 30%.
+set slew_margin_pct 30
+set block_input_slew_ps 320
+# The tiles' tied hit_data[41] pins have no timing arc, and their nets run up to 600 um to the
+# tile-return registers (up to 2.46 ns of slew in run top-signoff-6): each such net gets this buffer
+# at the pin, and pieces of at most this length after it (about 60 ps of RC at the kit's signal wire
+# estimate).
+set block_pin_buffer BUFx4f
+set block_pin_max_length_um 100
 
 set route_end_iteration 64
 

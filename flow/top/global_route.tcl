@@ -1,0 +1,73 @@
+source flow/platform.tcl
+source flow/summary.tcl
+source $::env(SETTINGS)
+source flow/top/repair.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+read_db $build/4_cts.odb
+
+# The global router takes every layer over a block as blocked, even where the block's abstract
+# leaves it free, so the blocks that signals must cross count as plain cells until its grid is
+# set up. Their obstructions still block the layers that they name.
+set crossed {}
+if {[info exists blocks_crossed]} {
+  set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
+}
+foreach master $crossed { $master setType CORE }
+
+read_kit_corners $corners
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+mark_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+pin_access
+if {[info exists route_critical_uncertainty_ps]} {
+  raise_setup_uncertainty $route_critical_uncertainty_ps
+}
+if {![info exists route_flags]} {
+  set route_flags {}
+}
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion.rpt \
+  -verbose {*}$route_flags
+if {[info exists route_critical_uncertainty_ps]} {
+  raise_setup_uncertainty 0
+}
+foreach master $crossed { $master setType BLOCK }
+estimate_parasitics -global_routing
+write_summary 5_1_0_global_route
+
+# slew, tile pins and unarced tile outputs included
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+repair_slew $block $crossed $micron $slew_margin_pct $block_input_slew_ps [cell_name $block_pin_buffer $flop_vt] \
+  $block_pin_max_length_um
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+write_summary 5_1_1_slew
+
+# setup, then hold in both modes
+repair_timing -setup -setup_margin $setup_margin_routed_ps -repair_tns 100 -max_passes $repair_passes
+repair_hold $micron $hold_margin_ps [cell_name $hold_buffer $flop_vt] $hold_breaks_setup grt_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+check_placement -verbose
+
+write_db $build/5_1_grt.odb
+
+estimate_parasitics -global_routing
+write_summary 5_1_grt
+report_checks -path_delay max -fields {slew capacitance} -digits 1 > $build/reports/grt_setup.txt
+report_checks -path_delay min -scenes fast -fields {slew capacitance} -digits 1 > $build/reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
