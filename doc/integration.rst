@@ -66,20 +66,23 @@ PDK platform's and are not part of the hand-off.
 Timing models
 -------------
 
-The timing engine writes each model without the constraints' 5% derates. A
-user of the model derates its delay arcs as it derates any cell, but never its
-setup and hold arcs, so the derates are folded into those arcs where the views
-are written: each check arc is moved by the difference that the derates make
-to the worst slack from its pin inside the block (26 to 39 ps at SS in the
-tile). The clock-to-output arcs carry no derate, since the user applies its
-own. Their tables are set to the block's flat timing at the first load of
-their index: the longest path in the SS view, where setup binds, and the
-shortest in the TT and FF views, where hold binds (8 to 21 ps below the
-engine's own tables in the tile). The user must therefore apply 5% early and
-late cell derates to the block as to its own cells, and no derate to its
-checks. The scan ports are free while a model is written, so the models time
-``scan_en`` for the shift mode, and case analysis on it in ``func`` disables
-those arcs.
+The timing engine writes each model without the constraints' 5% derates,
+with scalar setup and hold checks for an ideal edge at the pin. A user of the
+model derates its delay arcs as it derates any cell, but never its checks, and
+the top drives the tiles' inputs with 12 to 216 ps of slew at SS. Each check
+arc is therefore replaced, where the views are written, by a table over the
+input's slew (5 to 320 ps), taken from the block's own derated timing with the
+input delay and the clock uncertainty at zero: a setup check is the period less
+the pin's worst setup slack, and a hold check is the negated worst hold slack.
+The clock-to-output arcs carry no derate, since the user applies its own.
+Their tables are set to the block's flat timing at the first load of their
+index: the longest path in the SS view, where setup binds, and the shortest in
+the TT and FF views, where hold binds. The clock port is given the slew that
+the top's tree delivers to a tile's clock pin (39, 27 and 21 ps at SS, TT and
+FF). The user must therefore apply 5% early and late cell derates to the block
+as to its own cells, and no derate to its checks. The scan ports are free
+while a model is written, so the models time ``scan_en`` for the shift mode,
+and case analysis on it in ``func`` disables those arcs.
 
 The project's model check (``make model-check``) compares timing on the
 models with flat timing of the same endpoints, for each pin group of the tile

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Correct a model from write_timing_model and give its pins limits.
 
-Arcs file lines: 'check PIN TIMING_TYPE rise|fall DELTA_PS' adds DELTA_PS to that check arc, and
+Arcs file lines: 'check PIN TIMING_TYPE rise|fall SLEW_PS VALUE_PS' gives that check arc VALUE_PS at
+an input slew of SLEW_PS (the arc becomes a table over the pin's slew), and
 'delay PIN rise|fall ARRIVAL_PS LOAD_FF PERIOD_PS' shifts the pin's cell_rise or cell_fall tables
 to the arrival at LOAD_FF, counted from the launching edge.
 """
@@ -44,12 +45,15 @@ def read_corrections(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == 'check' and len(words) == 5 and words[3] in ('rise', 'fall'):
-                checks[(words[1], words[2], words[3])] = float(words[4])
+            if words[0] == 'check' and len(words) == 6 and words[3] in ('rise', 'fall'):
+                checks.setdefault((words[1], words[2], words[3]), []).append((float(words[4]), float(words[5])))
             elif words[0] == 'delay' and len(words) == 6 and words[2] in ('rise', 'fall'):
                 delays[(words[1], words[2])] = tuple(float(word) for word in words[3:])
             else:
                 sys.exit(f'{path}:{number}: unparsed line: {line.strip()}')
+    slews = {tuple(slew for slew, _ in sorted(table)) for table in checks.values()}
+    if len(slews) > 1:
+        sys.exit(f'{path}: the check tables have different slews')
     return checks, delays
 
 
@@ -89,13 +93,23 @@ def main():
     pin = kind = table = index = None
     previous = ""
     shifts = []
+    uncorrected = []
     for line in lines:
+        if line.startswith('  lu_table_template(template_1)') and checks:
+            index = ', '.join(f'{slew:g}' for slew, _ in sorted(next(iter(checks.values()))))
+            out.extend(['  lu_table_template(constraint_slew) {', '    variable_1 : constrained_pin_transition;',
+                        f'    index_1("{index}");', '  }'])
         if m := PIN.match(line):
             pin, kind, table = m.group(1), None, None
         elif m := TYPE.match(line):
             kind = m.group(1)
         elif m := TABLE.match(line):
             table, index = m.group(1), None
+            if table in ('rise_constraint', 'fall_constraint'):
+                if (pin, kind, table.split('_')[0]) in checks:
+                    line = line.replace('(scalar)', '(constraint_slew)')
+                else:
+                    uncorrected.append((pin, kind, table))
         elif m := INDEX.match(line):
             index = numbers(m.group(1))
         elif (m := DIRECTION.match(line)) and pin is not None and PIN.match(previous):
@@ -115,7 +129,14 @@ def main():
             values = numbers(m.group(2))
             if table in ('rise_constraint', 'fall_constraint'):
                 key = ('check', pin, kind, table.split('_')[0])
-                delta = checks.get(key[1:])
+                if key[1:] in checks:
+                    points = sorted(checks[key[1:]])
+                    out.append(m.group(1).replace('values("', 'index_1("') + ', '.join(f'{v:g}' for v, _ in points) + '");')
+                    line = m.group(1) + ', '.join(f'{v:.5f}' for _, v in points) + m.group(3)
+                    used.add(key)
+                    out.append(line)
+                    previous = line
+                    continue
             elif table in ('cell_rise', 'cell_fall'):
                 key = ('delay', pin, table.split('_')[1])
                 if key[1:] in delays:
@@ -132,6 +153,8 @@ def main():
         out.append(line)
         previous = line
 
+    if uncorrected:
+        sys.exit(f'{args.liberty}: check arcs without a measured table {uncorrected[:5]}')
     missing = [k for k in [('check',) + k for k in checks] + [('delay',) + k for k in delays] if k not in used]
     if missing:
         sys.exit(f'{args.liberty}: no arc for corrections {missing[:5]}')

@@ -51,12 +51,26 @@ foreach port [get_ports -quiet {scan_en scan_mode}] {
   unset_case_analysis $port
 }
 
+# The clock ports get the slew that the top's tree gives the tiles' clock pins (38.9, 27.0 and 20.9 ps
+# at SS, TT and FF in run top-eco-10). With an ideal edge the tile's clock-to-output arcs read 6.5 to
+# 7.9 ps faster at SS than flat timing in the top.
+set clock_slew [dict get {WC 39 TC 27 BC 21} $corner]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_input_transition $clock_slew [get_ports [get_full_name $source]]
+  }
+}
+
 set tag [dict get {WC slow TC typical BC fast} $corner]
 set liberty $views/${design}_$tag.lib
 write_timing_model -library_name ${design}_$tag -cell_name $design $liberty
 
-# write_timing_model leaves the derates out. The user derates the model's delay arcs but never its
-# checks, so each check arc gets the change that the derates make to its pin's worst slack here.
+# write_timing_model leaves the derates out, and its scalar checks assume an ideal edge at the pin.
+# The user derates the model's delay arcs but never its checks, and the top drives the tiles' inputs
+# with 12 to 216 ps of slew at SS, so each check arc is replaced by a table over the input's slew,
+# taken from the block's own derated timing: with the input delay and the uncertainty at zero, a
+# setup check is the period less the pin's worst setup slack, and a hold check is the negated hold
+# slack.
 proc worst_slack {args} {
   set worst ""
   foreach path [find_timing_paths {*}$args -group_path_count 1] {
@@ -67,32 +81,35 @@ proc worst_slack {args} {
   }
   return $worst
 }
-set inputs [all_inputs -no_clocks]
-set derated [dict create]
-foreach port $inputs {
-  foreach edge {rise fall} {
-    dict set derated [get_full_name $port],$edge [list [worst_slack -${edge}_from $port -path_delay max] \
-      [worst_slack -${edge}_from $port -path_delay min]]
-  }
+set inputs {}
+set periods [dict create]
+foreach port [all_inputs -no_clocks] {
+  set paths [find_timing_paths -from $port -path_delay min_max -group_path_count 1]
+  if {[llength $paths] == 0} continue
+  set clock [get_property [lindex $paths 0] startpoint_clock]
+  set_input_delay 0 -clock $clock $port
+  dict set periods [get_full_name $port] [get_property $clock period]
+  lappend inputs $port
 }
-unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
 set arcs {}
-foreach port $inputs {
-  set name [get_full_name $port]
-  foreach edge {rise fall} {
-    lassign [dict get $derated $name,$edge] setup_derated hold_derated
-    set setup [worst_slack -${edge}_from $port -path_delay max]
-    set hold [worst_slack -${edge}_from $port -path_delay min]
-    foreach {kind plain with} [list setup_rising $setup $setup_derated hold_rising $hold $hold_derated] {
-      if {($plain eq "") != ($with eq "")} {
-        error "views: $name $edge has a $kind path only with or only without derates"
+foreach slew {5 40 80 160 320} {
+  set_input_transition $slew $inputs
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set setup [worst_slack -${edge}_from $port -path_delay max]
+      set hold [worst_slack -${edge}_from $port -path_delay min]
+      if {$setup ne ""} {
+        lappend arcs [format "check %s setup_rising %s %g %.3f" $name $edge $slew [expr {[dict get $periods $name] - $setup}]]
       }
-      if {$plain ne ""} {
-        lappend arcs [format "check %s %s %s %.3f" $name $kind $edge [expr {$plain - $with}]]
+      if {$hold ne ""} {
+        lappend arcs [format "check %s hold_rising %s %g %.3f" $name $edge $slew [expr {-$hold}]]
       }
     }
   }
 }
+unset_timing_derate
 
 # The model's clock-to-output arcs missed flat timing by up to 11 ps, so each table is shifted to the
 # flat path at one load: the longest path in the slow view, where setup binds, and the shortest in

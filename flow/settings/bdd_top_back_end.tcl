@@ -21,9 +21,11 @@ set balance_limit 40
 # timing repair from the tree on, at both corners
 set corners {slow WC fast BC}
 # Setup read 42 ps worse after the detailed route than at the global route, and hold 7.3 ps worse
-# (+9.4 to +2.1 ps, run top-rebuild-2). The global route's repair keeps 20 ps for setup, the rest
-# being left to the threshold swaps, and 13 ps for hold, for 5 ps after the only detailed route.
-set setup_margin_routed_ps 20
+# (+9.4 to +2.1 ps, run top-rebuild-2). The global route's repair keeps 13 ps for hold, for 5 ps
+# after the only detailed route, and 10 ps for setup, the rest being left to the threshold swaps.
+# With 20 ps the setup repair sped up mac_rpt_ready's paths into the report collector, whose hold
+# then could not be repaired past 2.1 ps without breaking their setup (run top-rebuild-3).
+set setup_margin_routed_ps 10
 set hold_margin_ps 13
 
 # routing

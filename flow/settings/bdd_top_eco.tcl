@@ -20,16 +20,13 @@ set eco_placement_slew_margin_pct 25
 set eco_signal_layers {M2 M7}
 set eco_reroute_span_um 0
 
-# 1: every net loses its wires and is routed again on its guides, as in runs top-eco-2 to top-eco-6
-# (85 minutes to four hours of detailed routing), in the stage's first detailed route. (0: only the
-# changed nets and the nets of cells within eco_open_neighbour_um of a changed cell lose their wires;
-# the eco falls back to the full route if that stops on a pin without an access point, DRT-1231.)
-# In run top-eco-8 the incremental route stopped twice on DRT-1231, and the full route that followed
-# in the same session began with 642 violations that it never removed, all in the north band, while
-# the same full route as the session's first (top-eco-3) ended with none.
+# 0: only the changed nets, the nets of cells within eco_open_neighbour_um of a changed cell, and the
+# nets whose wire the routing stage cut across their own pin lose their wires (the last kind stopped
+# the incremental routes of runs top-eco-7 and top-eco-8 on DRT-1231). 1: every net loses its wires
+# and is routed again on its guides (74 to 101 minutes at 12 threads).
 set eco_open_all_nets 0
 set eco_open_neighbour_um 1.0
-# If it stops so, the nets of the pins' cells that the router names lose their wires too, and it runs
+# If the incremental route still stops on DRT-1231, the nets of the pins' cells that the router names lose their wires too, and it runs
 # again this many times before the fallback (a routed block's eco stopped so and then routed clean).
 set eco_access_retries 1
 

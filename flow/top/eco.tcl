@@ -245,6 +245,73 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)]} {
   exit
 }
 
+# nets whose wire ends on a gcell line across one of their own cell pins
+proc boundary_cut_nets {block} {
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set ends {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y ext
+        if {$ext != 0} continue
+        if {[dict exists $lines_x $x]} {
+          lappend ends [list $layer $x $y x]
+        }
+        if {[dict exists $lines_y $y]} {
+          lappend ends [list $layer $x $y y]
+        }
+      }
+    }
+    if {[llength $ends] > 0 && [ends_on_own_pin $net $ends]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc ends_on_own_pin {net ends} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set transform [$inst getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low [odb::new_Point [$box xMin] [$box yMin]]
+        set high [odb::new_Point [$box xMax] [$box yMax]]
+        $transform apply $low
+        $transform apply $high
+        set x0 [expr {min([$low x], [$high x])}]
+        set x1 [expr {max([$low x], [$high x])}]
+        set y0 [expr {min([$low y], [$high y])}]
+        set y1 [expr {max([$low y], [$high y])}]
+        foreach end $ends {
+          lassign $end layer x y line
+          if {[$box getTechLayer] ne $layer} continue
+          if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+          # only a line across the shape's length can leave every access point on one side
+          if {($line eq "x" && $x1 - $x0 > $y1 - $y0) || ($line eq "y" && $y1 - $y0 > $x1 - $x0)} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc open_all_nets {block} {
   set opened 0
   foreach net [$block getNets] {
@@ -308,6 +375,23 @@ if {$eco_open_all_nets} {
     }
   }
   puts "eco: $opened more nets of $neighbours cells next to [llength $changed_insts] changed ones lose their wires and keep their guides"
+
+  # The routing stage leaves some wires cut on a gcell line that crosses the net's own M2 pin shape
+  # beyond the pin's last access point. A kept wire of that kind stops the incremental route in the
+  # first pass whose workers start on that line (DRT-1231 on the same three SDFHx1 pins in runs
+  # top-eco-7 and top-eco-8), so those nets are routed again as well.
+  if {[dict size $reroute] > 0} {
+    set cut 0
+    foreach net [boundary_cut_nets $block] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cut
+      }
+    }
+    incr opened $cut
+    puts "eco: $cut nets with a wire cut across their own pin lose their wires"
+  }
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -86,16 +86,28 @@ proc repair_slew {block crossed micron margin_pct limit_ps pin_buffer max_length
   set_case_analysis 0 $scan_ports
 }
 
-# Hold with the scan ports free, so that the shift mode's paths from them are seen too: both modes
-# give those ports the same hold budget. The repair breaks setup only where breaks_setup allows it,
-# since the swaps that follow cannot undo a hold buffer. An endpoint that it leaves gets a buffer of
-# its own.
+# Hold in func first, held to setup where breaks_setup is 0, since the swaps that follow cannot undo
+# a hold buffer. Then with the scan ports free, so that the shift mode's paths from them are seen
+# too, up to func's figure: with those ports free the repair does not protect setup (it put 68 ps on
+# mac_rpt_ready's loads and took setup from -7 to -41 ps at the global route of run top-rebuild-3).
+# With a prefix, an endpoint that it leaves gets a buffer of its own, so named (not after a global
+# route in the session: see buffer_unarced_block_outputs).
 proc repair_hold {micron margin_ps buffer breaks_setup prefix} {
+  set flags [expr {$breaks_setup ? "-allow_setup_violations" : ""}]
+  repair_timing -hold -hold_margin $margin_ps -setup_margin 0 {*}$flags
+  set func_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set scan_margin [expr {max(0.0, min($margin_ps, $func_hold))}]
+  puts [format "repair: hold %.1f ps in func; the scan ports' paths are repaired to %.1f ps" $func_hold $scan_margin]
   set scan_ports [get_ports {scan_en scan_mode}]
   unset_case_analysis $scan_ports
-  repair_timing -hold -hold_margin $margin_ps -setup_margin 0 {*}[expr {$breaks_setup ? "-allow_setup_violations" : ""}]
+  repair_timing -hold -hold_margin $scan_margin -setup_margin 0 {*}$flags
   set count 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+  set left [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0]
+  if {$prefix eq ""} {
+    puts "repair: [llength $left] hold endpoints left under 0 ps"
+    set left {}
+  }
+  foreach path $left {
     set pin [get_property $path endpoint]
     set cells [get_cells -quiet -of_objects $pin]
     if {[llength $cells] == 0} {
