@@ -20,6 +20,7 @@ CHECK_TILE_VIEWS ?= build/bdd_tile/views
 CHECK_TOP_ODB ?= build/bdd_top/6_final.odb
 CHECK_TOP_ROUTED_NETLIST ?= build/bdd_top/6_final.v
 CHECK_TOP_ROUTED_SPEF ?= build/bdd_top/6_final.spef
+CHECK_TOP_VIEWS ?= build/bdd_top/views
 
 # CHECK_TOP_STAGE=placed takes the top from a netlist written from an unrouted database, without parasitics.
 CHECK_TOP_STAGE ?= final
@@ -41,6 +42,14 @@ define flat_timing
 	  --threads $(CHECKS_THREADS) --out $(1) $(3)
 endef
 
+# $(call model_check,out,tile liberty,extra arguments)
+define model_check
+	$(CHECKS_PIN) $(PYTHON) $(CHECKS)/model_check.py --top-netlist $(CHECK_TOP_ROUTED_NETLIST) --top-spef $(CHECK_TOP_ROUTED_SPEF) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --tile-spef $(CHECK_TILE_SPEF) --sdc constraints/bdd_top.sdc --macro-liberty $(SRAM_LIBERTY) \
+	  --tile-liberty "$(2)" --top-liberty "$(CHECK_TOP_VIEWS)/bdd_top_{corner}.lib" \
+	  --tile-rtl rtl/tile/bdd_tile.sv --top-rtl rtl/top/bdd_top.sv --threads $(CHECKS_THREADS) --out $(1) $(3)
+endef
+
 # $(call slvt_share,out,limit)
 define slvt_share
 	$(PYTHON) $(CHECKS)/slvt_share.py --tile-netlist $(CHECK_TILE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
@@ -57,10 +66,11 @@ endef
 
 .PHONY: checks checks-wrong checks-top-netlist flat-timing flat-timing-wrong slvt-share slvt-share-wrong
 .PHONY: layout-summary layout-summary-wrong
+.PHONY: model-check model-check-wrong
 
-checks: flat-timing slvt-share layout-summary
+checks: flat-timing slvt-share layout-summary model-check
 
-checks-wrong: flat-timing-wrong slvt-share-wrong layout-summary-wrong
+checks-wrong: flat-timing-wrong slvt-share-wrong layout-summary-wrong model-check-wrong
 
 checks-top-netlist:
 ifeq ($(CHECK_TOP_STAGE),placed)
@@ -105,3 +115,19 @@ layout-summary-wrong:
 	$(call layout_summary,$(CHECKS_BUILD)/wrong/layout_summary,$(CHECKS_BUILD)/wrong/bdd_tile_cut.spef,--levels tile --corners slow); test $$? -eq 1
 	grep -q '^layout_summary FAIL: tile slow' $(CHECKS_BUILD)/wrong/layout_summary/report.txt
 	@echo "layout summary: the cut SPEF was refused, as it must be"
+
+model-check:
+	$(call model_check,$(CHECKS_BUILD)/model_check,$(CHECK_TILE_VIEWS)/bdd_tile_{corner}.lib)
+
+# the slow tile model with every setup constraint 50 ps lower, which flat timing must refuse
+model-check-wrong:
+	@mkdir -p $(CHECKS_BUILD)/wrong
+	awk '/timing\(\)/ {setup = 0} /timing_type : setup_/ {setup = 1} \
+	  setup && match($$0, /values\("-?[0-9.]+"\)/) {value = substr($$0, RSTART + 8, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART - 1) sprintf("values(\"%.5f\")", value - 50) substr($$0, RSTART + RLENGTH)} {print}' \
+	  $(CHECK_TILE_VIEWS)/bdd_tile_slow.lib > $(CHECKS_BUILD)/wrong/bdd_tile_slow_setup50.lib
+	test $$(diff $(CHECK_TILE_VIEWS)/bdd_tile_slow.lib $(CHECKS_BUILD)/wrong/bdd_tile_slow_setup50.lib | grep -c '^>') \
+	  -eq $$((2 * $$(grep -c 'timing_type : setup_' $(CHECK_TILE_VIEWS)/bdd_tile_slow.lib)))
+	$(call model_check,$(CHECKS_BUILD)/wrong/model_check,$(CHECKS_BUILD)/wrong/bdd_tile_slow_setup50.lib,--levels tile --modes func --corners slow); test $$? -eq 1
+	grep -q '^model_check FAIL: .*tile eq func setup: model' $(CHECKS_BUILD)/wrong/model_check/report.txt
+	@echo "model check: the tile model with 50 ps less setup was refused, as it must be"
