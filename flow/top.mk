@@ -34,7 +34,7 @@ TOP_VIEWS := $(TOP_BUILD)/views
 
 # $(call top_views,corner,tag)
 define top_views
-	$(TIMED) top_views_$(2) env SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) CORNER=$(1) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(TIMED) top_views_$(2) env VIEWS_SLACK_AT_PIN=1 SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) CORNER=$(1) $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/views.tcl > $(TOP_BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$(2).log; exit 1; }
 endef
 

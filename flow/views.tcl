@@ -92,18 +92,27 @@ foreach port [all_inputs -no_clocks] {
   lappend inputs $port
 }
 set_clock_uncertainty 0 [all_clocks]
+
+# VIEWS_SLACK_AT_PIN reads each input's slack at its pin instead of searching its paths, which is
+# faster for the top's 1,798 inputs and agreed within 0.001 ps on the tile.
+set slack_at_pin [info exists ::env(VIEWS_SLACK_AT_PIN)]
 set arcs {}
 foreach slew {5 40 80 160 320} {
   set_input_transition $slew $inputs
   foreach port $inputs {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-      set setup [worst_slack -${edge}_from $port -path_delay max]
-      set hold [worst_slack -${edge}_from $port -path_delay min]
-      if {$setup ne ""} {
+      if {$slack_at_pin} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
+      } else {
+        set setup [worst_slack -${edge}_from $port -path_delay max]
+        set hold [worst_slack -${edge}_from $port -path_delay min]
+      }
+      if {$setup ne "" && $setup < 1e29} {
         lappend arcs [format "check %s setup_rising %s %g %.3f" $name $edge $slew [expr {[dict get $periods $name] - $setup}]]
       }
-      if {$hold ne ""} {
+      if {$hold ne "" && $hold < 1e29} {
         lappend arcs [format "check %s hold_rising %s %g %.3f" $name $edge $slew [expr {-$hold}]]
       }
     }

@@ -1,13 +1,14 @@
 # eco on the routed top, from extracted parasitics (flow/top/eco.tcl)
 
-# Setup is left to the threshold swaps that follow, which need no new wire. Slew and hold are
-# repaired at the global route with margins for the detailed route, so the eco repairs them only
-# where the routed extraction misses the limit less 10% (for the difference between this extraction
-# and sign-off's) or the hold aim of 5 ps. Where nothing changes, nothing is routed again.
-set eco_repair {slew hold}
+# Setup and hold are left to the threshold swaps that follow, which need no new wire, and hold joins
+# eco_repair only where they leave a miss. Slew and hold are repaired at the global route with
+# margins for the detailed route, so the eco buffers only where the routed extraction misses the
+# slew limit less 5% (for the difference between this extraction and sign-off's). Where nothing
+# changes, nothing is routed again.
+set eco_repair {slew}
 set eco_setup_margin_ps 20
-set eco_hold_margin_ps 5
-set eco_slew_margin_pct 10
+set eco_hold_margin_ps 0
+set eco_slew_margin_pct 5
 set eco_block_input_slew_ps 320
 set eco_block_pin_buffer BUFx4f
 set eco_block_pin_max_length_um 100

@@ -7,9 +7,9 @@ set eco_swap_corners {slow WC typical TC fast BC}
 set eco_swap_rounds 25
 set eco_swap_setup_target_ps 15
 
-# Paths into a tile get more, since flat timing with the tiles' netlists and parasitics read
-# grant_data[35] into tile 7 at -2.8 ps where the tile's timing model gave +33.9 ps (run top-eco-5).
-set eco_swap_block_setup_target_ps 45
+# Paths into a tile get the models' measured optimism on top: the model check read the tiles' inputs
+# at most 3.6 ps better than flat timing at SS (on top-eco-10's database, commit 9903133).
+set eco_swap_block_setup_target_ps 19
 set eco_swap_hold_target_ps 5
 
 # a cell is slowed for hold only where its own setup slack exceeds this

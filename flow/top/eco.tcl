@@ -500,9 +500,14 @@ if {![design_is_routed]} {
 }
 write_db $build/5_eco.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/reports/eco.spef
+# with nothing changed, the routing stage's extraction stands
+if {[llength $changed_insts] == 0 && [dict size $reroute] == 0 && $opened == 0} {
+  file copy -force $build/5_route.spef $build/reports/eco.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build/reports/eco.spef
+}
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build/reports/eco.spef
 }

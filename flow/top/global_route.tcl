@@ -6,15 +6,9 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 read_db $build/4_cts.odb
-
-# The global router takes every layer over a block as blocked, even where the block's abstract
-# leaves it free, so the blocks that signals must cross count as plain cells until its grid is
-# set up. Their obstructions still block the layers that they name.
-set crossed {}
-if {[info exists blocks_crossed]} {
-  set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
-}
-foreach master $crossed { $master setType CORE }
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
 
 read_kit_corners $corners
 set ::env(SIGNOFF_MODE) func
@@ -23,6 +17,19 @@ read_sdc $sdc_file
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 mark_dont_use $dont_use
+
+# Tile outputs without an arc are buffered on placement estimates, since insert_buffer crashed in the
+# detailed placer's legalisation once the global route had run in the session (SIGFPE in
+# dpl::Opendp::pointOffMacro).
+estimate_parasitics -placement
+buffer_unarced_block_outputs $block $crossed $micron [cell_name $block_pin_buffer $flop_vt] $block_pin_max_length_um \
+  $slew_margin_pct
+detailed_placement
+
+# The global router takes every layer over a block as blocked, even where the block's abstract
+# leaves it free, so the blocks that signals must cross count as plain cells until its grid is
+# set up. Their obstructions still block the layers that they name.
+foreach master $crossed { $master setType CORE }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 dict for {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -45,9 +52,7 @@ foreach master $crossed { $master setType BLOCK }
 estimate_parasitics -global_routing
 write_summary 5_1_0_global_route
 
-# slew, tile pins and unarced tile outputs included
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
+# slew, tile pins included
 repair_slew $block $crossed $micron $slew_margin_pct $block_input_slew_ps [cell_name $block_pin_buffer $flop_vt] \
   $block_pin_max_length_um
 global_route -start_incremental
@@ -58,7 +63,7 @@ write_summary 5_1_1_slew
 
 # setup, then hold in both modes
 repair_timing -setup -setup_margin $setup_margin_routed_ps -repair_tns 100 -max_passes $repair_passes
-repair_hold $micron $hold_margin_ps [cell_name $hold_buffer $flop_vt] $hold_breaks_setup grt_hold
+repair_hold $micron $hold_margin_ps [cell_name $hold_buffer $flop_vt] $hold_breaks_setup {}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt

@@ -1,0 +1,237 @@
+===========================================================
+Timing models, pin limits and one detailed route of the top
+===========================================================
+
+The top was signed off on the tiles' timing models, which the flow's own
+flat timing read up to 40 ps worse on paths into a tile. The ECO covered that
+with a 45 ps swap target, covered the models' missing pin limits with a slew
+limit on the whole design, and routed every net of the top a second time.
+This record covers the causes and the fixes, and the rebuild of the top on
+them (run top-rebuild-4).
+
+Models without derates (run model-probe)
+========================================
+
+A model of the routed tile written with the SDC's 5% derates and one written
+after ``unset_timing_derate`` were the same file: ``write_timing_model``
+leaves the derates out (``runs/scripts/model_probe/models.tcl``, tile-route-2's
+database, commit 0837448). The user's timing engine derates a model's delay
+arcs like any cell's, but never its setup and hold checks. The tile's own
+flat timing with and without derates (``runs/scripts/model_probe/slacks.tcl``)
+showed what that leaves out, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS, derated
+     - SS, plain
+     - FF, derated
+     - FF, plain
+   * - ``scan_in[0]`` setup (rise)
+     - 345.0
+     - 381.5
+     - 443.7
+     - 464.9
+   * - ``scan_in[0]`` hold (rise)
+     - 59.9
+     - 96.1
+     - 16.7
+     - 37.8
+   * - ``eq_valid`` setup (rise)
+     - 329.0
+     - 365.8
+     - 433.3
+     - 454.8
+   * - ``fec_valid`` setup
+     - 323.3
+     - 330.9
+     - 403.5
+     - 407.3
+
+The fast view's clock-to-output arc of ``fec_valid`` read 245.4 ps at 4 fF,
+against 232.2 ps on the shortest flat path and 234.1 ps on the longest, so the
+fast view also carried more than the longest path, which hides hold at the
+top.
+
+The views' first fix (commit 5bbefa0) added the derates' change of each pin's
+worst slack to its check arc. The model check (``make model-check``, below)
+then read the tile's inputs 7 to 15 ps pessimistic and its outputs 6.5 to 7.9
+ps optimistic at SS, on top-eco-10's database. Two causes were found:
+
+* The SDC's input delays count from a register's clock pin, whose arrival the
+  derates move too, so the change also counted the reference's derate (about
+  14 ps at SS).
+* The models were written with an ideal clock edge and ideal input edges. In
+  the top the tiles' clock pins see 38.2 to 38.9 ps of slew at SS (20.3 to
+  20.9 at FF), and their inputs 12 to 216 ps.
+
+Without the reference (plain input delays) and with the clock slew set, the
+inputs read 7.4 to 17.1 ps optimistic, because the input slew still counted
+nothing. The views now write each check arc as a table over the input's slew
+(5, 40, 80, 160 and 320 ps), taken from the block's derated timing with zero
+input delay and uncertainty: a setup check is the period less the pin's worst
+setup slack and a hold check the negated worst hold slack. The clock ports get
+39, 27 and 21 ps at SS, TT and FF, and the clock-to-output tables are set to
+flat timing at 1.44 fF: the longest path at SS (the engine's own tables agreed
+to 0.0 ps) and the shortest at TT and FF (8.1 to 21.1 ps lower). Model check
+on top-eco-10's database with each version of the tile views, func, in ps
+(model less flat, worst over the group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - Engine's model
+     - Slack change folded in
+     - No reference, clock slew
+     - Slew tables (commit 9903133)
+   * - eq, setup SS
+     - +21.7
+     - -14.7
+     - +7.4
+     - +3.2
+   * - fec, setup SS
+     - +6.5
+     - +6.5
+     - -1.7
+     - -1.7
+   * - control in, setup SS
+     - +30.8
+     - -7.9
+     - +16.0
+     - +3.6
+   * - control out, setup SS
+     - +7.9
+     - +7.9
+     - -0.4
+     - -0.4
+   * - scan, setup SS
+     - +31.0
+     - -6.7
+     - +17.1
+     - +3.6
+   * - eq, hold FF
+     - +12.1
+     - -8.8
+     - -3.4
+     - -1.5
+   * - control in, hold FF
+     - +6.7
+     - -14.7
+     - -10.7
+     - -1.8
+   * - control out, hold FF
+     - +9.8
+     - -0.4
+     - +2.1
+     - +2.1
+
+The last version passes (every group within 5 ps or pessimistic). The old
+model also had no arc on ``scan_en`` and missed its flat hold paths in shift
+by 4.8 ns of slack; the views are now written with the scan ports free.
+
+Pin limits
+==========
+
+Each input pin of both levels' views now carries ``max_transition : 320``
+(the cells' ``default_max_transition`` at every corner), and each output pin
+the load at which its own transition tables reach 320 ps, at most their last
+index: 54.7 fF at SS, 84.8 fF at TT and 92.2 fF (the index's end) at FF for
+the tile. The tied ``hit_data[41]`` has no arc and gets the least of the
+others. Sign-off of the top and its repairs read these limits at every tile
+pin. The ECO's and the global route's ``set_max_transition`` on the whole
+design stays as a second guard, and the own flat check counts every pin
+against the library's limits.
+
+DRT-1231 (run drt-access)
+=========================
+
+The incremental ECO routes of top-eco-7 and top-eco-8 stopped in their third
+pass on pins without an access point. A scan of top-rebuild-2's routed
+database (``runs/scripts/drt_access/hazards.py``) found 8,688 wire ends cut
+by the router's workers, 185 of them on a gcell line that crosses a pin of
+their own net, and exactly three standard-cell pins where the cut lies on the
+pin's M2 shape beyond its last access point. They are the pins that the ECOs
+named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (SDFHx1_ASAP7_75t_L)
+     - M2 shape, x (um)
+     - Access points, x
+     - Cut at (gcell line)
+   * - ``u_stats.g_port[7].count[115]/SI``
+     - 48.905 to 49.028
+     - 48.933, 48.969, 49.005
+     - 49.020 (86)
+   * - ``u_apb_slave.apb_rdata[28]/SI``
+     - 56.897 to 57.020
+     - 56.925, 56.961, 56.997
+     - 57.000 (100)
+   * - ``u_stats.g_port[5].count[155]/SE``
+     - 55.993 to 57.011
+     - up to 56.997
+     - 57.000 (100)
+
+A worker's box includes its edges, so the worker that starts on that line
+takes the kept wire's cut end, and with it the pin, but finds none of the
+pin's access points inside its box. The routing stage's third pass (offset
+-5, boundaries on lines 2 + 7k, 86 and 100 among them) made these cuts; the
+full route ended after its seventh pass, and an incremental route keeps the
+wires and starts its third pass on the same lines. On a cut-down copy of the
+routed top (2,974 instances, ``cut.py``, 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - wires kept, grid as routed
+     - DRT-1231 on ``count[155]/SE`` in the third pass
+   * - grid moved by two gcells
+     - DRT-1231 on both SI pins in the first pass
+   * - the same, every access point dropped first
+     - the same failure
+   * - the same, the three nets' wires destroyed
+     - first pass ends without DRT-1231
+
+The moved cells, dropped access points and rails that the ECO's settings
+suspected play no part. The ECO now destroys the wires of every net that has
+such a cut (``boundary_cut_nets`` in ``flow/top/eco.tcl``) whenever it routes
+at all, and keeps its fallback. An incremental ECO route on the full top with
+this change has not been run; each of its passes still works over the whole
+die (32 to 35 minutes at 12 threads in top-eco-7 and top-eco-8).
+
+Repairs ahead of the only detailed route
+========================================
+
+The global-route stage (``flow/top/global_route.tcl``) now makes the repairs
+that the ECO made: a buffer at each tile output without an arc, whose net is
+cut into 100 um pieces, slew and capacitance with the scan ports free against
+the views' pin limits (30% margin), setup (10 ps) and hold (13 ps, for 5 ps
+after the route, since top-rebuild-2 lost 7.3 ps between global and detailed
+route). The ECO then repairs only where the routed extraction misses the
+limit less 10% or the 5 ps hold aim, and routes nothing when nothing changed.
+
+Run top-rebuild-3 (on the first views, commit 1ade119) found two faults:
+
+* ``insert_buffer`` crashed in the detailed placer's legalisation
+  (``dpl::Opendp::pointOffMacro``, SIGFPE) once the global route had run in
+  the session. The tile output buffers are now inserted on placement
+  estimates ahead of the global route, and after it the hold repair inserts
+  no buffers of its own.
+* With the scan ports free, the hold repair does not protect setup::
+
+      final |       0 |    1223 |        2 |      0 |     4 |    +0.0% |   -7.141 | ...   (setup repair)
+      final |       0 |     375 |            0 |    +0.0% |  11.413 |   0.000 | ...   (hold repair)
+      worst setup -41.0 ps, tns -1164.5 ps
+
+  It put 68 ps of buffers on ``mac_rpt_ready``'s loads. Hold is now repaired
+  in func first, held to setup, and then with the scan ports free only up to
+  func's figure. The stage then ended at setup -7.1 ps and hold +2.1 ps: with
+  a 20 ps setup margin, the setup repair had sped up ``mac_rpt_ready``'s paths
+  into the report collector, whose hold window (the collector's clock arrives
+  88 ps after the reference at FF) then left no room. The setup margin is now
+  10 ps.
