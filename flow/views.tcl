@@ -51,13 +51,18 @@ foreach port [get_ports -quiet {scan_en scan_mode}] {
   unset_case_analysis $port
 }
 
-# The clock ports get the slew that the top's tree gives the tiles' clock pins (38.9, 27.0 and 20.9 ps
-# at SS, TT and FF in run top-eco-10). With an ideal edge the tile's clock-to-output arcs read 6.5 to
-# 7.9 ps faster at SS than flat timing in the top.
-set clock_slew [dict get {WC 39 TC 27 BC 21} $corner]
+# The clock ports get the slew that they see in use: at the tile, that of the top's tree at the
+# tiles' clock pins (38.9, 27.0 and 20.9 ps at SS, TT and FF in run top-eco-10), and at the top,
+# that of the constraints' BUFx2 driver at its clock ports. With an ideal edge the tile's
+# clock-to-output arcs read 6.5 to 7.9 ps faster at SS than flat timing in the top.
+set clock_slews {
+  bdd_tile {clk {WC 39 TC 27 BC 21}}
+  bdd_top {clk {WC 27 TC 19 BC 15} pclk {WC 37 TC 25 BC 20}}
+}
 foreach clock [all_clocks] {
+  set slew [dict get $clock_slews $design [get_name $clock] $corner]
   foreach source [get_property $clock sources] {
-    set_input_transition $clock_slew [get_ports [get_full_name $source]]
+    set_input_transition $slew [get_ports [get_full_name $source]]
   }
 }
 

@@ -674,6 +674,61 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - model-probe
+     - tile, models written with and without derates, flat slack both ways
+     - 0837448, tile-route-2's database
+     - the two models equal; derates move the inputs' setup 36 ps and hold 21 to 36 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - model-check-v4
+     - own model check of the tile's views (commit 9903133) on top-eco-10's database, func, 12 threads
+     - afadd77
+     - PASS, every tile group within +3.6 ps of flat timing or pessimistic (9 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - drt-access
+     - top, cut-down copies of top-rebuild-2's routed database, incremental detailed route
+     - 1ade119
+     - DRT-1231 from wires cut across their own pins' M2 shapes; routing three nets again removes it
+     - 2,974
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-signoff-6
+     - tile, whole sign-off with the die-area goal (2 threads, beside the top's build)
+     - 5bbefa0 (tile database of tile-route-2)
+     - sign-off: PASS (27 checks), 70 minutes
+     - 30,220
+     - +14.2
+     - 0.0
+     - +3.6 (FF)
+     - 
+     - 0 judged
+     - 4,482.6
+   * - top-rebuild-3
+     - top from the floorplan on the first new tile views, global route with the new repairs
+     - 1ade119
+     - global route: setup -41.0 ps after the scan-free hold repair; -7.1 ps, hold +2.1 ps after its fix
+     - 26,581
+     - -41.0, then -7.1
+     - -1,164.5
+     - +11.7, then +2.1
+     - 0
+     - 
+     - 3,983.0
 
 Records:
 
@@ -687,8 +742,9 @@ Records:
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
 * ``top_rebuild.rst``: both levels built again with the clock gates, the top flow's changes for it, its ECO and sign-off
+* ``top_closure.rst``: the timing models against flat timing, the views' pin limits, the cause of DRT-1231, and the top rebuilt with its repairs ahead of the only detailed route
 * ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
-* ``scripts/``: the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
+* ``scripts/``: the model probe and the DRT-1231 study (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).

@@ -203,3 +203,19 @@ tile-route-2, also at 12 threads), but for the SPEF's date line. The GDS
 differs only in the dates of its library and of its 87 structures (696
 bytes). The tile's views and sign-off were not run on this build, and the
 top was not rebuilt from a clean checkout.
+
+Sign-off with the die-area goal (run tile-signoff-6)
+====================================================
+
+The specification's limits now carry a goal on the die area (at most 8,500
+um2). The tile's whole sign-off ran again on the same database, at commit
+5bbefa0, with two threads on cores of their own beside the top's build, and
+took 70 minutes::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS bdd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures equal tile-signoff-5's: die 8,462.8 um2, setup +14.2 ps, hold
++3.6 ps at FF, mutants 29 of 30 with the same survivor, and coverage 99.6% of
+lines and 99.5% of branches. The run also reports that the design's own bench
+alone catches 86.7% of the mutants, the figure that a release run judges.
