@@ -77,9 +77,10 @@ the pin's worst setup slack, and a hold check is the negated worst hold slack.
 The clock-to-output arcs carry no derate, since the user applies its own.
 Their tables are set to the block's flat timing at the first load of their
 index: the longest path in the SS view, where setup binds, and the shortest in
-the TT and FF views, where hold binds. The clock port is given the slew that
-the top's tree delivers to a tile's clock pin (39, 27 and 21 ps at SS, TT and
-FF). The user must therefore apply 5% early and late cell derates to the block
+the TT and FF views, where hold binds. The tile's clock port is given the
+slew that the top's tree delivers to a tile's clock pin (39, 27 and 21 ps at
+SS, TT and FF), and the top's clock ports that of the constraints' BUFx2
+driver (27, 19 and 15 ps on ``clk``, 37, 25 and 20 ps on ``pclk``). The user must therefore apply 5% early and late cell derates to the block
 as to its own cells, and no derate to its checks. The scan ports are free
 while a model is written, so the models time ``scan_en`` for the shift mode,
 and case analysis on it in ``func`` disables those arcs.
