@@ -729,6 +729,39 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 0
      - 
      - 3,983.0
+   * - top-rebuild-4
+     - top from the floorplan on the final tile views, repairs at the global route, one detailed route, ECO, swaps (12 threads)
+     - 9903133 (ECO and swap settings of 8a645c8)
+     - GDS in 137 minutes; detailed route 98 minutes, 0 violations; the ECO changed nothing
+     - 25,525
+     - -0.9 (after swaps; -48.2 routed)
+     - -0.9
+     - -5.2 (FF, scan ports free)
+     - 0
+     - 0 router violations
+     - 3,905.2
+   * - top-signoff-9
+     - top, whole sign-off of top-rebuild-4 (10 threads, beside the own checks)
+     - 6384c6e
+     - sign-off: FAIL on slack alone (setup -0.9 ps, hold -7.8 ps at FF)
+     - 25,525
+     - -0.9 (func SS)
+     - -0.9
+     - -7.8 (FF, both modes)
+     - 
+     - see the record
+     - 
+   * - gl-rebuild-4
+     - own static checks on top-rebuild-4's database (3 threads)
+     - 6384c6e
+     - flat timing FAIL (setup -4.5 ps at SS on a scan lock-up path into tile 0; hold +3.6 ps), SLVT 0.54% and layout summary PASS
+     - 
+     - flat -4.5
+     - 
+     - flat +3.6
+     - 
+     - 
+     - 
 
 Records:
 

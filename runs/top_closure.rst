@@ -300,3 +300,60 @@ the worst endpoints are the report collector's registers behind
 leave no room for a hold buffer. The four buffers of the scan-free pass mend
 the shift mode's paths from ``scan_mode`` to the SRAMs' ``ce_in`` (-21.4 ps
 before).
+
+The detailed route took 98 minutes at 12 threads and reached no violations
+(5,734, 948, 476, 30, 6, 5, 5, 1 and 0 after its passes; peak 27.5 GB). On its
+own extraction the ECO stage read::
+
+    stage 5_3_0_routed
+    worst setup -48.2 ps, tns -152.9 ps
+    worst hold -7.1 ps, tns -257.3 ps
+    eco: ... 0 slew and 0 capacitance violations on the routed top
+    eco: nothing to route again
+
+so it changed nothing and routed nothing (114 s). The detailed route took
+48 ps of setup and 8.9 ps of hold from the global route's figures. The
+threshold swaps then gave::
+
+    eco: setup round 0, 58 cells to SLVT, worst setup -15.3 ps
+    eco: setup round 1, 8 cells to SLVT, worst setup -0.9 ps
+    eco: hold round 0, 184 paths under 5.0 ps, 183 cells slower, worst hold -5.2 ps, worst setup -0.9 ps
+    eco: worst setup -0.9 ps, worst hold -5.2 ps (scan ports free), 0 slew violations
+
+The worst hold path runs from ``eq6_sym[81]`` through the input buffer and
+four hold buffers, all in RVT already, to tile 6's pin, whose check now asks
+126.1 ps at FF after the tile's clock pin (the old model asked about 12 ps
+less). The worst setup path runs from ``scan_lockup_core_3`` to tile 0's
+``scan_in[3]`` in func. No threshold swap mends either, and a hold buffer
+needs a route. The global route's hold repair had inserted only two buffers
+before it stopped (RSZ-0064) with 275 endpoints under its 13 ps margin, the
+equalizer paths among them, although those paths had 65 ps of setup slack
+in flat timing of top-eco-10; why it stopped there was not traced. Stage times (``build/stage_times.txt``, 12
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - floorplan, scan flops, power grid
+     - 138
+   * - global placement, scan stitching, placement
+     - 326
+   * - band tree, trunk and tree repair
+     - 715
+   * - global route and repairs
+     - 822
+   * - detailed route
+     - 5,865
+   * - ECO (nothing changed)
+     - 114
+   * - threshold swaps
+     - 173
+   * - finish and GDS
+     - 50
+
+The top went from its floorplan to GDS in 137 minutes. Its synthesis was
+kept (the RTL has not changed; 24 s in a clean clone), the tile's flow to GDS
+took 24 minutes in run clean-tile and its views 5 minutes a corner, and the
+tile's sign-off ran beside the top's build.
