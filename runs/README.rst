@@ -782,5 +782,5 @@ Records:
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
 ``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-signoff-7, the rebuilt top after its ECO) show the routed layouts on M2 to M7, drawn by
+(the GDS of run top-rebuild-4, the top after its one detailed route and its swaps) show the routed layouts on M2 to M7, drawn by
 ``flow/gds_image.py``.
