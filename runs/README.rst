@@ -754,7 +754,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
    * - gl-rebuild-4
      - own static checks on top-rebuild-4's database (3 threads)
      - 6384c6e
-     - flat timing FAIL (setup -4.5 ps at SS on a scan lock-up path into tile 0; hold +3.6 ps), SLVT 0.54% and layout summary PASS
+     - flat timing FAIL (setup -4.5 ps at SS on a scan lock-up path into tile 0; hold +3.6 ps), model check FAIL (top's models +5.6 ps on the equalizer inputs; tiles' within +3.5 ps), SLVT 0.54% and layout summary PASS
      - 
      - flat -4.5
      - 

@@ -357,3 +357,51 @@ The top went from its floorplan to GDS in 137 minutes. Its synthesis was
 kept (the RTL has not changed; 24 s in a clean clone), the tile's flow to GDS
 took 24 minutes in run clean-tile and its views 5 minutes a corner, and the
 tile's sign-off ran beside the top's build.
+
+Sign-off of the rebuilt top (run top-signoff-9)
+===============================================
+
+The whole sign-off of top-rebuild-4 (10 threads, 44 minutes, beside the own
+checks) passes every check but slack, with the die-area goal met (96,207
+um2), electrical clean against the views' new pin limits, IR drop 1.07% on
+VDD and 1.26% on VSS, and DRC on the default 206 of 1,027 windows::
+
+    fail setup/func/SS: -0.000947 ns (at least 0), scan_lockup_core_3/Q to u_tile0/scan_in[3]; 1 of 9103 endpoints miss
+    fail hold/func/FF: -0.007833 ns (at least 0), eq6_sym[81] to u_tile6/eq_sym[81]; 84 of 9099 endpoints miss, by 0.3104 ns in all
+    fail hold/shift/FF: -0.007833 ns (at least 0), eq6_sym[81] to u_tile6/eq_sym[81]; 85 of 12689 endpoints miss, by 0.3107 ns in all
+    SIGNOFF FAIL bdd_top (not signed off): 29 passed; failed: slack
+
+The own checks on the same database (run gl-rebuild-4) give a different
+picture of the hold misses. Flat timing reads hold +3.6 ps at FF and setup
+-4.5 ps (the same scan lock-up path), and the model check, which gives every
+session flat timing's reference, reads the tiles' equalizer inputs at +18.8 ps
+on the models against +20.1 ps flat. The misses therefore come from the port
+budget's reference rather than from the models' checks: the constraints
+count the budget from the mean clock arrival at the registers, and with the
+tiles read as models that mean takes each tile's clock pin as a register,
+ahead of the registers inside the tile, so the equalizer inputs' hold budget
+starts earlier than in flat timing. The model check on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check (func)
+     - Tile models less flat (ps)
+     - Top's models less flat (ps)
+   * - equalizer / eq, setup SS
+     - +3.4
+     - +5.6 (FAIL)
+   * - control in / MAC, setup SS
+     - +3.5
+     - +2.6
+   * - scan, setup SS
+     - +3.5
+     - +2.1
+   * - FEC, hold FF
+     - +2.1
+     - +3.1
+   * - equalizer / eq, hold FF
+     - -1.4
+     - -0.9
+
+The gate-level checks and the planted faults were not run on this database.
