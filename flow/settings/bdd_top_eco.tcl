@@ -1,13 +1,16 @@
 # eco on the routed top, from extracted parasitics (flow/top/eco.tcl)
 
-# Setup and hold are left to the threshold swaps that follow, which need no new wire, and hold joins
-# eco_repair only where they leave a miss. Slew and hold are repaired at the global route with
-# margins for the detailed route, so the eco buffers only where the routed extraction misses the
-# slew limit less 5% (for the difference between this extraction and sign-off's). Where nothing
-# changes, nothing is routed again.
-set eco_repair {slew}
+# Setup is left to the threshold swaps that follow, which need no new wire. Slew is repaired at the
+# global route with a margin for the detailed route, so the eco buffers only where the routed
+# extraction misses the slew limit less 5% (for the difference between this extraction and
+# sign-off's). Where nothing changes, nothing is routed again.
+# Hold is repaired here too. On global-route estimates the tiles' clock pins arrived 47 to 59 ps
+# earlier than once routed (the trunk), so the equalizer inputs read +60 ps there and -5.2 ps routed
+# (run top-rebuild-4). The margin covers sign-off's extraction, which read those paths 2.6 ps worse
+# than this one (run top-signoff-9), and leaves 5 ps.
+set eco_repair {slew hold}
 set eco_setup_margin_ps 20
-set eco_hold_margin_ps 0
+set eco_hold_margin_ps 8
 set eco_slew_margin_pct 5
 set eco_block_input_slew_ps 320
 set eco_block_pin_buffer BUFx4f

@@ -52,7 +52,7 @@ proc swap_cell {cell vt reason} {
 proc path_points {path} {
   return [lmap point [get_property $path points] {list [get_property $point pin] [get_property $point arrival]}]
 }
-proc path_cells {points} {
+proc path_cells {points {latch_leaf 0}} {
   set cells {}
   set previous ""
   foreach point $points {
@@ -64,8 +64,21 @@ proc path_cells {points} {
       set master [get_property $cell ref_name]
       if {[regexp {^(DLL|DHL)} $master -> kind]} {
         set edge [expr {$kind eq "DLL" ? "arrival_max_fall" : "arrival_max_rise"}]
-        set opening [get_property [get_pins [get_full_name $cell]/CLK] $edge]
+        set clock_pin [get_pins [get_full_name $cell]/CLK]
+        set opening [get_property $clock_pin $edge]
         lappend cells [list $cell [expr {$arrival - $opening}] $pin]
+        # The band tree passes a falling edge 69 ps later than a rising one at SS (53 ps of it in the
+        # delay chain at its root), so a lock-up latch opens late, and its half cycle into a tile's
+        # scan input was the one setup miss left after the swaps (run top-signoff-9). For setup, the
+        # leaf buffer that clocks the latch is a candidate too. Its other sinks move with it, and
+        # the later rounds judge the result.
+        set leaf [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] \
+                                                  -filter "direction == output"]]
+        if {$latch_leaf && [llength $leaf] == 1 && [regexp {^BUF} [get_property $leaf ref_name]]} {
+          set leaf_in [get_pins [get_full_name $leaf]/A]
+          lappend cells [list $leaf [expr {$opening - [get_property $leaf_in $edge]}] \
+                           [get_pins [get_full_name $leaf]/Y]]
+        }
       }
     } elseif {$previous ne "" && [get_property $pin direction] eq "output"} {
       set cell [get_cells -of_objects $pin]
@@ -120,7 +133,7 @@ proc pick_setup_cells {paths picked_name} {
   foreach points $short {
     set best ""
     set best_delay 0
-    foreach item [path_cells $points] {
+    foreach item [path_cells $points 1] {
       lassign $item cell delay
       if {[vt_of [get_property $cell ref_name]] ne "SLVT" && $delay > $best_delay} {
         set best $cell
