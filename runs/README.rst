@@ -762,6 +762,94 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - grt-probe
+     - top-rebuild-4's global route again, then its placement estimates and its routed extraction, tile 6's clock pin and the equalizer hold paths (8 threads)
+     - e1c8210
+     - tiles' clock pins 47 to 59 ps early on global-route estimates; eq6_sym[81] hold +60.8 ps there, -5.2 ps routed
+     - 25,525
+     - -30.9 (estimate)
+     - 
+     - -6.4 (estimate)
+     - 
+     - 
+     - 
+   * - grt-calibrated
+     - top's global-route stage from top-rebuild-4's tree with layer RC fitted on its routed extraction (3 threads, not routed)
+     - e1c8210
+     - global route: setup -48.1 ps before repair (routed top: -48.2), -36.1 ps after (lock-up latch); hold +5.6 ps with 574 buffers
+     - 25,828
+     - -36.1
+     - -160.5
+     - +5.6
+     - 
+     - 
+     - 3,929.4
+   * - top-eco-11
+     - ECO with hold on top-rebuild-4's routed extraction, incremental route, swaps with the lock-up leaves (12 threads)
+     - 899a2da
+     - 290 hold buffers routed incrementally in 82 minutes, 0 violations, no DRT-1231; swaps to setup +8.1 ps, hold +5.2 ps
+     - 25,815
+     - +8.1 (after swaps; -48.4 routed)
+     - 0
+     - +5.2 (FF, scan ports free)
+     - 0
+     - 0 router violations
+     - 3,926.3
+   * - swap-hold-7
+     - top-eco-11's swaps again with a 7 ps hold target and a 25 ps setup floor (6 threads, not kept)
+     - 899a2da
+     - hold +6.0 ps but setup +3.1 ps
+     - 25,815
+     - +3.1
+     - 
+     - +6.0
+     - 
+     - 
+     - 
+   * - flat-views
+     - the top's timing models written from flat timing in OpenSTA, on top-rebuild-4's database (3 threads)
+     - e1c8210
+     - stopped after 20 minutes: about 0.8 s a slack query, some 36,000 a corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-10
+     - top, whole sign-off of top-eco-11 (9 threads)
+     - 899a2da
+     - sign-off: FAIL on the pending row alone (nothing failed under it); every other check passes
+     - 25,815
+     - +8.1 (func SS)
+     - 0
+     - +3.2 (FF, both modes)
+     - 
+     - pass (206 of 1,027 windows)
+     - 3,936.1
+   * - gl-eco-11
+     - own checks on top-eco-11's database, static (3 threads) and gate-level (3 threads), with their planted faults
+     - e6836a0
+     - flat timing, SLVT share, layout summary, scan shift, power shares and SRAM enable rate PASS; model check FAIL (top's models +5.3 ps on the equalizer inputs)
+     - 
+     - flat +4.6
+     - 
+     - flat +3.6
+     - 
+     - 
+     - 
+   * - top-signoff-11
+     - top, whole sign-off of top-eco-11 with the pending row removed (9 threads)
+     - e6836a0
+     - SIGNOFF PASS (30 checks), die-area goal met; 47 minutes
+     - 25,815
+     - +8.1 (func SS)
+     - 0
+     - +3.2 (FF, both modes)
+     - 
+     - pass (206 of 1,027 windows)
+     - 3,936.1
 
 Records:
 
@@ -775,12 +863,12 @@ Records:
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
 * ``top_rebuild.rst``: both levels built again with the clock gates, the top flow's changes for it, its ECO and sign-off
-* ``top_closure.rst``: the timing models against flat timing, the views' pin limits, the cause of DRT-1231, and the top rebuilt with its repairs ahead of the only detailed route
+* ``top_closure.rst``: the timing models against flat timing, the views' pin limits, the cause of DRT-1231, the top rebuilt with its repairs ahead of the only detailed route, the global route's clock estimates, and the ECO that repaired hold on the routed extraction
 * ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
-* ``scripts/``: the model probe and the DRT-1231 study (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
+* ``scripts/``: the model probe, the DRT-1231 study, the clock probes and the layer RC fit (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
 unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
 ``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-rebuild-4, the top after its one detailed route and its swaps) show the routed layouts on M2 to M7, drawn by
+(the GDS of run top-eco-11, the top after its one detailed route, its ECO and its swaps) show the routed layouts on M2 to M7, drawn by
 ``flow/gds_image.py``.

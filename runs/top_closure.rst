@@ -405,3 +405,242 @@ starts earlier than in flat timing. The model check on this database:
      - -0.9
 
 The gate-level checks and the planted faults were not run on this database.
+
+Why the global route's repair missed those paths (run grt-probe)
+================================================================
+
+The equalizer paths did not miss hold at the global route, so nothing
+repaired them there. On top-rebuild-4's global route the worst of them read
++60.8 ps at FF, and once routed -5.2 ps (``runs/scripts/grt_clock/``). The
+data side agrees within 1 ps in the three views. The clock side does not: the
+tiles' clock pins arrive 47 to 59 ps earlier on global-route estimates than
+once routed. Tile 6's clock pin at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - ``u_tile6/clk``
+     - Budget reference
+     - ``eq6_sym[81]`` hold
+   * - placement estimate
+     - 306.6
+     - 395.9
+     - +12.8
+   * - global-route estimate
+     - 259.4
+     - 395.3
+     - +60.8
+   * - flow's extraction, routed
+     - 318.0
+     - 386.0
+     - -5.2
+   * - sign-off's extraction
+     - 318.0
+     - 386.0
+     - -7.8
+
+The trunk runs 84 um on M7 between its buffers. Each of its stages reads 25.9
+to 36.5 ps on the global route's estimate and 25.9 to 50.2 ps routed. For
+``clk_trunk_5_clk`` the estimate takes 16.3 fF and the platform's 12.5 ohm/um
+for M7, and the extraction reads 26.0 fF and 1,589 ohm. A fit over the 5,429
+routed nets of 20 um or more (``runs/scripts/rc_calibration/fit.py``) gives
+the layers' resistance and capacitance as extracted, with the vias folded into
+each layer's resistance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed length (um)
+     - R, platform (ohm/um)
+     - R, fitted
+     - C, platform (fF/um)
+     - C, fitted
+   * - M4
+     - 19,189
+     - 20.3
+     - 31.5
+     - 0.189
+     - 0.178
+   * - M5
+     - 36,059
+     - 19.3
+     - 21.0
+     - 0.172
+     - 0.171
+   * - M6
+     - 35,514
+     - 11.9
+     - 23.0
+     - 0.176
+     - 0.202
+   * - M7
+     - 219,918
+     - 12.5
+     - 14.1
+     - 0.147
+     - 0.168
+
+The global-route stage, run again from top-rebuild-4's tree with the fitted
+values (run grt-calibrated, ``runs/scripts/rc_calibration/rc.tcl``, 3 threads,
+not routed), read setup -48.1 ps ahead of its repairs, where the routed top
+read -48.2 ps, and hold -25.1 ps with 759.7 ps in all (-16.4 and 169.3 on the
+platform's values). Its hold repair then put in 574 buffers and reached +5.6
+ps. Its setup repair stopped at -36.1 ps on the lock-up latch into tile 0's
+``scan_in[3]`` (below). The fitted values are not in the flow yet, because the
+top was not rebuilt on them.
+
+The lock-up latches' falling edge
+=================================
+
+The one setup miss of top-signoff-9 runs from ``scan_lockup_core_3``, a
+negative latch, into tile 0's ``scan_in[3]``, half a cycle. At SS the latch
+opens 870.3 ps after the falling edge, while the flop that feeds it, on the
+same leaf net, is clocked 801.8 ps after the rising edge. The band tree passes
+a falling edge 68.6 ps later than a rising one, 52.9 ps of it in the 28
+``BUFx4f`` of its delay chain. DLLx3 read 0.6 ps worse than the DLLx2 in
+place. Swapping the latch's leaf buffer (``BUFx8``) to SLVT gave the path
++10.0 ps and changed no other path's worst figure (``reclock.tcl``), so the
+swap stage now takes a lock-up latch's leaf buffer as a setup candidate. The
+delay chain itself is built by the tree stage and was not changed.
+
+ECO with hold on the routed extraction (run top-eco-11)
+=======================================================
+
+Hold joined the ECO's repairs, with an 8 ps margin: 5 ps and the 2.6 ps by
+which sign-off read the top's hold worse than the flow's extraction
+(``flow/settings/bdd_top_eco.tcl``, commit 899a2da). On top-rebuild-4's
+routed database::
+
+    [INFO RSZ-0046] Found 254 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% |  -7.138 | -257.256 | u_tile6/eq_sym[81]
+    final |       0 |     289 |            0 |    +0.0% |   8.239 |   0.000 | u_tile6/eq_sym[52]
+    repair: hold 8.2 ps in func; the scan ports' paths are repaired to 8.0 ps
+    eco: 580 nets routed again (580 on changed cells, 0 long ones)
+    eco: 1381 more nets of 1589 cells next to 290 changed ones lose their wires and keep their guides
+    eco: 4 nets with a wire cut across their own pin lose their wires
+
+The incremental route ended with no violations and no DRT-1231 (600, 255,
+241 and 0 after its passes). Its first two passes still worked over the whole
+die (35 and 33 minutes at 12 threads), so the route took 82 minutes and the
+stage 87. On its own extraction the top then read hold +6.0 ps and setup
+-48.4 ps, and the swaps gave::
+
+    eco: setup round 0, 62 cells to SLVT, worst setup -15.4 ps
+    eco: setup round 1, 5 cells to SLVT, worst setup -1.0 ps
+    eco: setup round 2, 1 cells to SLVT, worst setup 8.1 ps
+    eco: swap clkbuf_leaf_36_clk_regs BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_SL setup
+    eco: worst setup 8.1 ps, worst hold 5.2 ps (scan ports free), 0 slew violations
+
+Three clock buffers were swapped, the leaves of three lock-up latches.
+
+A trial with the swaps' hold target at 7 ps and their setup floor at 25 ps
+(run swap-hold-7, not kept) slowed five cells and took hold from +5.2 to +6.0
+ps on the flow's extraction, but setup from +8.1 to +3.1 ps.
+
+The top's own models (runs flat-views and gl-eco-11)
+====================================================
+
+On top-eco-11's database the model check passes every tile group (within
++3.5 ps, or pessimistic) and every group of the top's models but one, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check (func)
+     - Tile models less flat
+     - Top's models less flat
+   * - equalizer / eq, setup SS
+     - +3.1
+     - +5.3 (FAIL)
+   * - control in / MAC, setup SS
+     - +3.5
+     - +2.7
+   * - scan, setup SS
+     - +3.5
+     - +2.1
+   * - FEC, hold FF
+     - +2.1
+     - +3.1
+   * - equalizer / eq, hold FF
+     - -1.4
+     - -0.9
+
+On the worst path (``eq7_sym[2]`` into tile 7) the tile's model reads 39.9
+ps, the top's model 42.0 and flat timing 36.8, so 3.1 ps come from the tile's
+model and 2.1 from the top's. Writing the top's models from flat timing, each
+tile read as its netlist and SPEF, was tried in OpenSTA on top-rebuild-4's
+database (run flat-views, 3 threads). ``write_timing_model`` took 4 minutes,
+but the slack queries for the check tables (1,798 inputs, both edges, setup
+and hold, five slews: about 36,000 a corner) took about 0.8 s each, and the
+run was stopped after 20 minutes. The views script was left as it was.
+
+Sign-off of the top after the ECO (runs top-signoff-10 and top-signoff-11)
+==========================================================================
+
+The whole sign-off of top-eco-11's database (9 threads) passed every check,
+and failed only because the pending row for the top's slack had nothing
+failing under it (top-signoff-10). With the row removed (commit e6836a0) it
+gave::
+
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  drc          3 of 3 items passed, 2801 s
+    figures: ... die_area_um2=96207 ... cell_area_um2=3936.1 ... setup_slack_ns=0.008099 hold_slack_ns=0.003212 ...
+    SIGNOFF PASS bdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-9
+     - top-signoff-11
+   * - setup, func SS (ps)
+     - -0.9
+     - +8.1
+   * - hold, FF both modes (ps)
+     - -7.8
+     - +3.2
+   * - hold, TT (ps)
+     - 
+     - +5.6
+   * - IR drop, VDD and VSS
+     - 1.07%, 1.26%
+     - 1.07%, 1.26%
+   * - flat timing, setup and hold (ps)
+     - -4.5, +3.6
+     - +4.6, +3.6
+
+The thinnest hold lies on ``mac_rpt_ready``'s paths into the report
+collector's ``out_data`` registers (+3.2 to +4.2 ps), with 37 ps of setup at
+SS. Every own check passed on the same database (run gl-eco-11) except the
+model check of the top's own models (above): flat timing, SLVT share 0.54%,
+layout summary, scan shift, idle power 5.57% and partial power 28.46% of
+peak, and each grant SRAM enabled in 0.382% of cycles. Each planted fault
+was refused. The model check's planted fault had stopped in its own guard,
+because it lowered only scalar setup values and the tile's views now carry
+tables. It now lowers every entry, and the check refused the model.
+
+Stage times of the ECO onwards (``build/stage_times.txt``, seconds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - ECO with its incremental route (12 threads)
+     - 5,220
+   * - threshold swaps
+     - 156
+   * - finish and GDS
+     - 62
+   * - timing models, three corners side by side (2 threads each)
+     - 298
+   * - sign-off (9 threads)
+     - 2,822
+
+With the 137 minutes of top-rebuild-4 to its first GDS, the top now takes
+about 3 hours 45 minutes from its floorplan to GDS, and ``make signoff``
+about 5 hours 5 minutes by these stage times, with the tile to its views in
+about 35 minutes. It was not run from an empty build
+folder.

@@ -123,8 +123,9 @@ model-check:
 model-check-wrong:
 	@mkdir -p $(CHECKS_BUILD)/wrong
 	awk '/timing\(\)/ {setup = 0} /timing_type : setup_/ {setup = 1} \
-	  setup && match($$0, /values\("-?[0-9.]+"\)/) {value = substr($$0, RSTART + 8, RLENGTH - 10); \
-	  $$0 = substr($$0, 1, RSTART - 1) sprintf("values(\"%.5f\")", value - 50) substr($$0, RSTART + RLENGTH)} {print}' \
+	  setup && match($$0, /values\("[-0-9., ]+"\)/) {count = split(substr($$0, RSTART + 8, RLENGTH - 10), value, ", *"); \
+	  lowered = ""; for (i = 1; i <= count; i++) lowered = lowered (i > 1 ? ", " : "") sprintf("%.5f", value[i] - 50); \
+	  $$0 = substr($$0, 1, RSTART - 1) "values(\"" lowered "\")" substr($$0, RSTART + RLENGTH)} {print}' \
 	  $(CHECK_TILE_VIEWS)/bdd_tile_slow.lib > $(CHECKS_BUILD)/wrong/bdd_tile_slow_setup50.lib
 	test $$(diff $(CHECK_TILE_VIEWS)/bdd_tile_slow.lib $(CHECKS_BUILD)/wrong/bdd_tile_slow_setup50.lib | grep -c '^>') \
 	  -eq $$((2 * $$(grep -c 'timing_type : setup_' $(CHECK_TILE_VIEWS)/bdd_tile_slow.lib)))
