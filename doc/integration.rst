@@ -87,7 +87,14 @@ and case analysis on it in ``func`` disables those arcs.
 
 The project's model check (``make model-check``) compares timing on the
 models with flat timing of the same endpoints, for each pin group of the tile
-and of the top, in both modes, setup at SS and hold at FF.
+and of the top, in both modes, setup at SS and hold at FF. On the final
+database (run gl-eco-11) the tile's models read every group within 3.5 ps of
+flat timing or pessimistic. The top's models read the equalizer inputs' setup
+5.3 ps better than flat timing, 3.1 ps of it from the tile's models, which is
+over the check's 5 ps. Every other group of the top's models is within 3.1
+ps. The setup checks of ``presetn`` are taken against the APB clock's period
+while its paths are bound by the ``clk``-period maximum delay, so the model
+asks for it 8.3 ns earlier than flat timing does.
 
 Pin limits
 ----------
