@@ -97,7 +97,7 @@ $(TOP_BUILD)/4_1_band.odb: $(TOP_BUILD)/3_place.odb $(call content,$(TOP_BACK_EN
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_band.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/trunk.tcl) $(call content,flow/summary.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),trunk,4_2_trunk)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/global_route.tcl flow/top/repair.tcl)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/global_route.tcl flow/top/layer_rc.tcl flow/top/repair.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),global_route,5_1_grt)
 
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef &: $(TOP_BUILD)/5_1_grt.odb $(call content,$(TOP_BACK_END)) $(call content,flow/route.tcl)

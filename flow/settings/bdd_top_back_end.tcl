@@ -17,6 +17,8 @@ set pad_buffer BUFx4f
 set pad_tolerance_ps 4
 set balance_tolerance_ps 10
 set balance_limit 40
+# two of the band delay chain's buffers become this inverter
+set delay_inverter INVx4
 
 # timing repair from the tree on, at both corners
 set corners {slow WC fast BC}

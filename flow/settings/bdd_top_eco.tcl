@@ -4,13 +4,16 @@
 # global route with a margin for the detailed route, so the eco buffers only where the routed
 # extraction misses the slew limit less 5% (for the difference between this extraction and
 # sign-off's). Where nothing changes, nothing is routed again.
-# Hold is repaired here too. On global-route estimates the tiles' clock pins arrived 47 to 59 ps
-# earlier than once routed (the trunk), so the equalizer inputs read +60 ps there and -5.2 ps routed
-# (run top-rebuild-4). The margin covers sign-off's extraction, which read those paths 2.6 ps worse
-# than this one (run top-signoff-9), and leaves 5 ps.
+# Hold is repaired here too, as a second guard. On the platform's layer values the tiles' clock pins
+# arrived 47 to 59 ps earlier at the global route than once routed (the trunk), so the equalizer inputs
+# read +60 ps there and -5.2 ps routed (run top-rebuild-4); the global route now estimates with the
+# fitted layer values (flow/top/layer_rc.tcl) and repairs hold there. Any buffer put in here costs an
+# incremental route whose first two passes cover the whole die (82 minutes in run top-eco-11), so the
+# margin only covers sign-off's extraction, which read those paths 2.6 ps worse than this one (run
+# top-signoff-9); the threshold swaps that follow take hold on to their 5 ps target where setup allows.
 set eco_repair {slew hold}
 set eco_setup_margin_ps 20
-set eco_hold_margin_ps 8
+set eco_hold_margin_ps 3
 set eco_slew_margin_pct 5
 set eco_block_input_slew_ps 320
 set eco_block_pin_buffer BUFx4f

@@ -15,6 +15,7 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rc_script
+source flow/top/layer_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 mark_dont_use $dont_use
 

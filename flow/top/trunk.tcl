@@ -251,31 +251,52 @@ proc driver_input {pin} {
   error "no driver for [get_full_name $pin]"
 }
 
-set delays 0
-while 1 {
-  lassign [arrivals] band tiles
-  set inside [expr {[::tcl::mathop::+ {*}[dict values $tiles]] / 8.0 + $tile_insertion}]
-  if {abs($band - $inside) <= $balance_tolerance_ps} break
-  if {$delays == $balance_limit} {
-    error [format "band %.1f ps against the tiles' %.1f ps after %d delay buffers" $band $inside $delays]
+proc balance {} {
+  global band_roots balance_tolerance_ps balance_limit delays chain micron pad_cell port_box tile_insertion \
+    trunk_row_height
+  while 1 {
+    lassign [arrivals] band tiles
+    set inside [expr {[::tcl::mathop::+ {*}[dict values $tiles]] / 8.0 + $tile_insertion}]
+    if {abs($band - $inside) <= $balance_tolerance_ps} break
+    if {$delays == $balance_limit} {
+      error [format "band %.1f ps against the tiles' %.1f ps after %d delay buffers" $band $inside $delays]
+    }
+    if {$band < $inside} {
+      set loads $band_roots
+    } else {
+      set loads [get_pins clk_trunk_root/A]
+    }
+    insert_buffer -buffer_cell $pad_cell -load_pins $loads \
+      -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron - 1.0 - $delays % 8}] \
+        [expr {[$port_box yMin] / double($micron) - (3 + $delays / 8) * $trunk_row_height}]] \
+      -buffer_name clk_delay_$delays -net_name clk_delay_${delays}_clk
+    if {$band < $inside} {
+      set band_roots [driver_input [lindex $loads 0]]
+      lappend chain [get_full_name [$band_roots instance]]
+    }
+    incr delays
+    estimate_parasitics -placement
   }
-  if {$band < $inside} {
-    set loads $band_roots
-  } else {
-    set loads [get_pins clk_trunk_root/A]
-  }
-  insert_buffer -buffer_cell $pad_cell -load_pins $loads \
-    -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron - 1.0 - $delays % 8}] \
-      [expr {[$port_box yMin] / double($micron) - (3 + $delays / 8) * $trunk_row_height}]] \
-    -buffer_name clk_delay_$delays -net_name clk_delay_${delays}_clk
-  if {$band < $inside} {
-    set band_roots [driver_input [lindex $loads 0]]
-  }
-  incr delays
-  estimate_parasitics -placement
+  puts [format "cts: tile insertion %.1f ps, %d delay buffers, band at %.1f ps, tile registers at %.1f ps" \
+    $tile_insertion $delays $band $inside]
 }
-puts [format "cts: tile insertion %.1f ps, %d delay buffers, band at %.1f ps, tile registers at %.1f ps" \
-  $tile_insertion $delays $band $inside]
+
+set delays 0
+set chain {}
+balance
+
+# The chain passed a falling edge 52.9 ps later than a rising one at SS, which opened the band's
+# negative lock-up latches late (run top-signoff-9). Its last buffer and the one halfway along
+# become inverters, so that each edge runs half of the chain inverted, and the chain is balanced again.
+if {[llength $chain] >= 2} {
+  set inverter [$db findMaster [cell_name $delay_inverter $flop_vt]]
+  foreach name [list [lindex $chain 0] [lindex $chain [expr {[llength $chain] / 2}]]] {
+    [$block findInst $name] swapMaster $inverter
+    puts "cts: $name to [$inverter getName]"
+  }
+  estimate_parasitics -placement
+  balance
+}
 detailed_placement
 
 # port budgets follow the tree
