@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff signoff-tile signoff-top own-checks views clean
-.PHONY: signoff-tile-beside top-build signoff-top-beside own-checks-beside
+.PHONY: signoff-tile-beside top-build signoff-top-beside own-checks-beside pictures
 
 # ci entry
 test: model-test xcheck bench early plan-check
@@ -31,21 +31,6 @@ plan-check: tile-place
 
 xcheck:
 	$(PYTHON) tests/xcheck/run_xcheck.py
-
-TILE_GROUPS := "metric=u_detector\.u_metric" "correlator=u_detector\.g_phase" "estimator=u_noise_estimator" \
-  "resolver=u_hit_resolver|u_detector\." "delay line=u_delay_line" "aligner=u_aligner" "profiles=u_profile_regs" \
-  "control=u_window_ctrl|u_grant_queue|u_word_timer|u_report_port|u_gate_ctrl"
-
-# register map of the placed tile, coloured by unit
-runs/bdd_tile_place.png: build/bdd_tile/3_place.odb flow/module_map.py
-	$(PYTHON) flow/module_map.py build/bdd_tile/3_place.def $@ 600 $(TILE_GROUPS)
-
-# routed layouts, signal layers only
-runs/bdd_tile_route.png: build/bdd_tile/6_final.gds flow/gds_image.py
-	$(PYTHON) flow/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 600 M2 M3 M4 M5 M6
-
-runs/bdd_top_route.png: build/bdd_top/6_final.gds flow/gds_image.py
-	$(PYTHON) flow/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 300 M2 M3 M4 M5 M6 M7
 
 # Every level from its sources to GDS, sign-off of each, then the project's own checks. The tile's
 # sign-off runs beside the top's build, which reads only the tile's views, and the own checks beside
@@ -103,4 +88,5 @@ cases:
 
 include flow/Makefile
 include flow/checks/checks.mk
+include flow/pictures/pictures.mk
 include tests/gatelevel/gatelevel.mk

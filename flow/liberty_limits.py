@@ -4,7 +4,8 @@
 Arcs file lines: 'check PIN TIMING_TYPE rise|fall SLEW_PS VALUE_PS' gives that check arc VALUE_PS at
 an input slew of SLEW_PS (the arc becomes a table over the pin's slew), and
 'delay PIN rise|fall ARRIVAL_PS LOAD_FF PERIOD_PS' shifts the pin's cell_rise or cell_fall tables
-to the arrival at LOAD_FF, counted from the launching edge.
+to the arrival at LOAD_FF, counted from the launching edge, and 'cap PIN MIN_FF MAX_FF' gives an
+input its capacitance range.
 """
 import argparse
 import re
@@ -16,6 +17,8 @@ TABLE = re.compile(r'^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|ri
 INDEX = re.compile(r'^\s*index_1\("([^"]*)"\)')
 VALUES = re.compile(r'^(\s*values\(")([^"]*)("\).*)$')
 DIRECTION = re.compile(r'^(\s*)direction\s*:\s*(input|output)\s*;')
+BUS = re.compile(r'^\s*bus\("([^"]+)"\)\s*\{')
+CAPACITANCE = re.compile(r'^(\s*)capacitance\s*:\s*[0-9.eE+-]+\s*;')
 
 
 def numbers(text):
@@ -39,7 +42,7 @@ def value_at(index, values, load):
 
 
 def read_corrections(path):
-    checks, delays = {}, {}
+    checks, delays, caps = {}, {}, {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -49,12 +52,14 @@ def read_corrections(path):
                 checks.setdefault((words[1], words[2], words[3]), []).append((float(words[4]), float(words[5])))
             elif words[0] == 'delay' and len(words) == 6 and words[2] in ('rise', 'fall'):
                 delays[(words[1], words[2])] = tuple(float(word) for word in words[3:])
+            elif words[0] == 'cap' and len(words) == 4:
+                caps[words[1]] = (float(words[2]), float(words[3]))
             else:
                 sys.exit(f'{path}:{number}: unparsed line: {line.strip()}')
     slews = {tuple(slew for slew, _ in sorted(table)) for table in checks.values()}
     if len(slews) > 1:
         sys.exit(f'{path}: the check tables have different slews')
-    return checks, delays
+    return checks, delays, caps
 
 
 def main():
@@ -63,7 +68,7 @@ def main():
     parser.add_argument('--arcs', required=True)
     parser.add_argument('--slew-limit', type=float, required=True)
     args = parser.parse_args()
-    checks, delays = read_corrections(args.arcs)
+    checks, delays, caps = read_corrections(args.arcs)
     with open(args.liberty) as handle:
         lines = handle.read().split('\n')
 
@@ -91,16 +96,32 @@ def main():
     used = set()
     out = []
     pin = kind = table = index = None
+    direction = None
     previous = ""
     shifts = []
     uncorrected = []
+    ranged = set()
     for line in lines:
         if line.startswith('  lu_table_template(template_1)') and checks:
             index = ', '.join(f'{slew:g}' for slew, _ in sorted(next(iter(checks.values()))))
             out.extend(['  lu_table_template(constraint_slew) {', '    variable_1 : constrained_pin_transition;',
                         f'    index_1("{index}");', '  }'])
-        if m := PIN.match(line):
-            pin, kind, table = m.group(1), None, None
+        if BUS.match(line):
+            pin, kind, table, direction = None, None, None, None
+        elif m := PIN.match(line):
+            pin, kind, table, direction = m.group(1), None, None, None
+        elif (m := CAPACITANCE.match(line)) and direction == 'input' and table is None:
+            # early paths see the loads' smallest input capacitance, late paths their largest
+            if pin not in caps:
+                sys.exit(f'{args.liberty}: input {pin} has no measured capacitance range')
+            low, high = caps[pin]
+            out.append(f'{m.group(1)}capacitance : {high:.4f};')
+            for edge in ('rise', 'fall'):
+                out.append(f'{m.group(1)}{edge}_capacitance : {high:.4f};')
+                out.append(f'{m.group(1)}{edge}_capacitance_range ({low:.4f}, {high:.4f});')
+            ranged.add(pin)
+            previous = line
+            continue
         elif m := TYPE.match(line):
             kind = m.group(1)
         elif m := TABLE.match(line):
@@ -113,6 +134,7 @@ def main():
         elif m := INDEX.match(line):
             index = numbers(m.group(1))
         elif (m := DIRECTION.match(line)) and pin is not None and PIN.match(previous):
+            direction = m.group(2)
             out.append(line)
             if m.group(2) == 'input':
                 out.append(f'{m.group(1)}max_transition : {args.slew_limit:g};')
@@ -158,11 +180,15 @@ def main():
     missing = [k for k in [('check',) + k for k in checks] + [('delay',) + k for k in delays] if k not in used]
     if missing:
         sys.exit(f'{args.liberty}: no arc for corrections {missing[:5]}')
+    unranged = sorted(set(caps) - ranged)
+    if unranged:
+        sys.exit(f'{args.liberty}: capacitance ranges for pins that are no input with a capacitance {unranged[:5]}')
     with open(args.liberty, 'w') as handle:
         handle.write('\n'.join(out))
     span = f' ({min(shifts):+.1f} to {max(shifts):+.1f} ps)' if shifts else ''
     print(f'liberty_limits: {args.liberty}: {len(checks)} check and {len(shifts)} delay corrections{span}, '
-          f'{len(limits)} output capacitance limits, {len(unarced)} outputs without an arc at {least:.3f}')
+          f'{len(limits)} output capacitance limits, {len(unarced)} outputs without an arc at {least:.3f}, '
+          f'{len(ranged)} input capacitance ranges')
 
 
 if __name__ == '__main__':

@@ -149,6 +149,22 @@ foreach port [all_outputs] {
     }
   }
 }
+# write_timing_model gives an input the load of its net with the cells' largest input capacitance,
+# which early paths do not see: the tile's clock pin read 10.41 fF against 9.27 fF, so its branch
+# buffer clocked the tile's model 3 ps later than flat timing (run gl-eco-11). Each input gets the
+# range instead.
+foreach port [all_inputs] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set net [get_nets -quiet [[$bterm getNet] getName]]
+  if {$net eq ""} {
+    error "no net on input [get_full_name $port]"
+  }
+  set low [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}]
+  set high [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+  lappend arcs [format "cap %s %.4f %.4f" [get_full_name $port] $low $high]
+}
+
 set handle [open $views/${design}_$tag.arcs w]
 puts $handle [join $arcs \n]
 close $handle
