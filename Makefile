@@ -64,7 +64,8 @@ signoff-top-beside:
 own-checks-beside:
 	$(TIMED) own_checks $(MAKE) -j1 -k own-checks CHECKS_CPUS=9-11 CHECKS_THREADS=3 GL_CPUS=12-14 GL_THREADS=3
 
-# both levels' hand-off views in one folder
+# both levels' hand-off views in one folder, each read back by its consumer against the sign-off
+# and flat timing reports of make signoff
 VIEWS := build/views
 views: tile-gds tile-views
 	$(MAKE) -f flow/top.mk top-gds top-views
@@ -79,6 +80,7 @@ views: tile-gds tile-views
 	cp build/bdd_tile/views/bdd_tile_func.sdc build/bdd_tile/views/bdd_tile_shift.sdc $(VIEWS)/
 	cp flow/pins/*.txt $(VIEWS)/pins/
 	@echo "views: $(VIEWS)"
+	$(MAKE) -k views-check views-check-wrong CHECK_VIEWS_DIR=$(VIEWS)
 
 # the project's own checks on the final netlists, and each of them on a planted fault
 own-checks: xcheck checks checks-wrong gatelevel gatelevel-wrong

@@ -132,3 +132,29 @@ model-check-wrong:
 	$(call model_check,$(CHECKS_BUILD)/wrong/model_check,$(CHECKS_BUILD)/wrong/bdd_tile_slow_setup50.lib,--levels tile --modes func --corners slow); test $$? -eq 1
 	grep -q '^model_check FAIL: .*tile eq func setup: model' $(CHECKS_BUILD)/wrong/model_check/report.txt
 	@echo "model check: the tile model with 50 ps less setup was refused, as it must be"
+
+# hand-off views read back by their consumers, after make views and make signoff
+CHECK_VIEWS_DIR ?= build/views
+
+# $(call views_check,out,extra arguments)
+define views_check
+	$(CHECKS_PIN) $(PYTHON) $(CHECKS)/views_check.py --views $(CHECK_VIEWS_DIR) --macro-liberty $(SRAM_LIBERTY) \
+	  --flat-report $(CHECKS_OUT)/flat_timing/report.txt --tile-signoff build/signoff/bdd_tile/report.json \
+	  --top-signoff build/signoff/bdd_top/report.json --threads $(CHECKS_THREADS) --out $(1) $(2)
+endef
+
+.PHONY: views-check views-check-wrong
+
+views-check:
+	$(call views_check,$(CHECKS_BUILD)/views_check)
+
+# the tile's views with eq_sym[40] moved 2 um north, no max_transition on cfg_valid in the slow model
+# and frame_error renamed in the netlist alone, each of which must be refused
+views-check-wrong:
+	$(call views_check,$(CHECKS_BUILD)/wrong/views_check,--wrong --levels tile); test $$? -eq 1
+	grep -q '^bdd_tile lef-gds FAIL: pin eq_sym\[40\] M4' $(CHECKS_BUILD)/wrong/views_check/report.txt
+	grep -q '^bdd_tile pin-order FAIL: pin eq_sym\[40\] is out of the west order' $(CHECKS_BUILD)/wrong/views_check/report.txt
+	grep -q '^ *bdd_tile liberty slow func.*input cfg_valid has no max_transition' $(CHECKS_BUILD)/wrong/views_check/report.txt
+	grep -q '^bdd_tile lef-netlist FAIL: .*netlist ports that are no LEF pin: frame_fault' $(CHECKS_BUILD)/wrong/views_check/report.txt
+	grep -q '^bdd_tile timing func slow FAIL: .*net frame_error not found' $(CHECKS_BUILD)/wrong/views_check/report.txt
+	@echo "views check: the moved pin, the missing slew limit and the renamed port were refused, as they must be"
