@@ -2,7 +2,8 @@
 Sisteron-BDD chip integration notes
 ===================================
 
-``bdd_top`` is delivered as a hard macro of 122.3 x 786.5 um with its eight
+``bdd_top`` is delivered as a hard macro of 121.986 x 788.67 um (96,206.7
+um2) with its eight
 ``bdd_tile`` instances, its eight grant SRAMs and its own M8 and M9 supply
 mesh. It sits between the eight equalizers on its west edge, the eight FEC
 decoders on its east edge, and the MAC and the APB bus on its north edge. The
@@ -128,10 +129,11 @@ are listed north to south, north and south edges west to east.
        lane ``m`` of both buses at one height. Control, clock and reset pins
        north, each ``scan_in`` over its chain, ``scan_out`` south.
    * - top
-     - not yet written
+     - ``bdd_top.west.txt``, ``bdd_top.east.txt``, ``bdd_top.north.txt``,
+       written by ``top_pins.py``
      - port ``N`` at the height of tile ``N`` (tile 0 northmost), ``eqN_*``
        west and ``fecN_*`` east in the tile's order, clocks, resets, MAC
-       streams, APB and scan north
+       streams, APB and scan north. The south edge has no pins.
 
 The equalizers' and FEC decoders' floorplans must follow these orders.
 
@@ -154,6 +156,101 @@ Clocks and resets
 
 Either reset may be applied alone, and the other domain keeps running. The
 clocks must run during reset, because every flop has a synchronous reset.
+
+Scan test
+=========
+
+The block has nine scan chains of ``SDFHx1`` flops, whose only output is
+inverted, so a chain passes the shifted bit inverted once per flop. Each chain
+0 to 7 starts with a segment of the top's core flops and then passes through
+the same chain of tiles 0 to 7 in order, with a lock-up latch (open while the
+clock is low) at the end of every segment. Chain 8 holds the ``pclk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 4
+     - ``clk``
+     - 4,762
+     - equal
+   * - 1, 3, 6
+     - ``clk``
+     - 4,763
+     - inverted
+   * - 2, 5, 7
+     - ``clk``
+     - 4,771
+     - inverted
+   * - 8
+     - ``pclk``
+     - 85
+     - inverted
+
+A test is run as follows:
+
+#. Hold ``scan_mode`` high for the whole test, so that the grant SRAMs are
+   never enabled.
+#. Raise ``scan_en`` and shift with ``clk`` and ``pclk`` at 100 MHz (the
+   ``shift`` mode of the constraints). ``scan_en`` opens every clock gate.
+#. Lower ``scan_en`` for the capture cycles, then shift the response out
+   while the next pattern goes in.
+#. Lower ``scan_mode`` and apply both resets before functional use, because
+   the shifted values are left in every register.
+
+The chain lengths and inversions are those of the routed netlists (own check
+``scan-shift``, run gl-eco-11), which shifted a pattern through every chain.
+No chain ends on the first stage of a synchronizer.
+
+Power
+=====
+
+Standard-cell power of the routed block at TT and 0.7 V, from gate-level
+simulation of the block's own bench with the routed netlists and their
+extraction (own check ``power-shares``, run gl-eco-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells (mW)
+     - Clock share (mW)
+     - Share of peak
+   * - peak (``test=peak``)
+     - 157.50
+     - 29.95
+     - 100%
+   * - partial (``test=partial``)
+     - 44.82
+     - 13.24
+     - 28.46%
+   * - idle (``test=idle``)
+     - 8.77
+     - 6.02
+     - 5.57%
+
+The grant SRAMs are counted at 5 mW each (40 mW for eight, *estimate*), as the
+specification gives, since the PDK's SRAM model is abstract. Its own Liberty
+power (23.90 mW for eight) is left out of the figures above. At the peak load
+the block draws about 197.5 mW with the SRAMs.
+
+Obligations of the equalizers and FEC decoders
+==============================================
+
+* The equalizer of port ``N`` drives ``eqN_valid`` and ``eqN_sym`` from a
+  register, with no more than the input budget below, and the FEC decoder
+  of port ``N`` takes ``fecN_*`` into a register within the output budget.
+* ``eqN_sym`` carries 24 soft symbols a valid cycle, lane 0 earliest in time
+  (interface, *Symbols*). Up to 3 invalid cycles may separate two valid
+  words inside a burst.
+* Both sit beside tile ``N`` and follow the pin orders above, so each path
+  inside the block is one port buffer and about 5 um of wire.
+* Each port's clock is the block's ``clk``. The block gives its clock
+  insertion in its Liberty views, and the chip's tree must balance the
+  equalizers' and decoders' registers against it.
 
 Obligations of the MAC
 ======================
@@ -269,6 +366,31 @@ bump array must be aligned to these positions, and a different origin has to
 be given before the block's grid is built. The block's static drop is held to
 2.4% at the peak workload's power (3% at 1.25 times that power), shared
 between its two levels, and counts from the bumps, so the drop above the
-bumps is the chip's. The block draws about 190 mW at the peak load, eight
-SRAMs at 5 mW included, or about 9 mA per bump at 0.7 V (*estimate*, until
-the power figures from the final netlist are recorded).
+bumps is the chip's. The block draws 197.5 mW at the peak load, eight SRAMs
+at 5 mW included (run gl-eco-11), or about 9.4 mA per bump at 0.7 V. Sign-off
+read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times that power
+(run top-signoff-11).
+
+Known limitations
+=================
+
+* The grant SRAM is the PDK's abstract ``fakeram_256x64``. Its LEF has pins
+  and obstructions only, so its cells are empty in the GDS, and its power is
+  the specification's 5 mW estimate. A real macro of the same size and pin
+  edge must replace it, and the timing of its pins must be checked again.
+* The top's own timing models read the equalizer inputs' setup up to 5.3 ps
+  better than flat timing (run gl-eco-11), over the model check's 5 ps. Paths
+  into ``eqN_*`` should be closed with that margin on the model, or with the
+  block's netlist and parasitics.
+* The models take the setup checks of ``presetn`` against the APB clock's
+  period, while its paths are bound by a maximum delay of one ``clk``
+  period, so they ask for it 8.3 ns earlier than flat timing does. This is
+  pessimistic.
+* The hold slack at FF is a few picoseconds (+3.2 ps in sign-off, run
+  top-signoff-11), on ``mac_rpt_ready``'s paths into the report collector.
+  The MAC's output register should not be clocked earlier than the port
+  budget's reference.
+* The kit has no antenna rules, so no antenna check was made.
+* A window queued behind late descriptors can itself be reported late
+  (interface, *Grants and search windows*). Late descriptors arise only when
+  the MAC breaks its obligations above.

@@ -32,6 +32,15 @@ synthesis chose it from the legal range of 24 to 40, and it is the default of
 the tile and of every unit below it. Throughput stays at 24 symbols per cycle
 for every ``L``.
 
+``L`` sizes the tile. It was to be set to the length that brings the tile
+nearest 26,000 placed instances (*estimate*), but even at 24, the lowest
+length that the range allows, the placed tile holds 30,220 instances (run
+tile-signoff-5). The planned tile size is therefore corrected to about 30,000
+placed instances, and the whole block to about 268,000 (eight tiles and the
+top's own 26,039 cells in run top-eco-11), against about 223,000 planned.
+``L`` can go no lower, and nothing was added to the design or left out of it
+to reach either figure.
+
 Tile pipeline
 =============
 
@@ -383,11 +392,12 @@ Tile
 ----
 
 The tile is a rectangle of about 3:2, wider west to east, at 52% starting
-utilization of the trial synthesis' cell area. With about 26,000 instances at
-about 0.166 um2 each, the cell area is about 4,300 um2 and the core about
-8,300 um2, which at 3:2 is about 112 x 74 um (*estimate*). The outline is
+utilization of the trial synthesis' cell area. The plan took about 26,000
+instances at about 0.166 um2 each, a cell area of about 4,300 um2 and a core
+of about 8,300 um2, or about 112 x 74 um (*estimate*). The outline is
 recomputed from the trial synthesis and rounded to whole rows (0.27 um) and
-sites.
+sites. As built, the tile is 111.942 x 75.6 um (8,462.8 um2) and holds 30,220
+placed instances with 4,514 um2 of standard cells (run tile-signoff-6).
 
 The data flows west to east. The input registers and the noise estimator sit
 at the west edge, the correlator array fills the middle in phase order with
