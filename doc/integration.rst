@@ -81,7 +81,10 @@ index: the longest path in the SS view, where setup binds, and the shortest in
 the TT and FF views, where hold binds. The tile's clock port is given the
 slew that the top's tree delivers to a tile's clock pin (39, 27 and 21 ps at
 SS, TT and FF), and the top's clock ports that of the constraints' BUFx2
-driver (27, 19 and 15 ps on ``clk``, 37, 25 and 20 ps on ``pclk``). The user must therefore apply 5% early and late cell derates to the block
+driver (27, 19 and 15 ps on ``clk``, 37, 25 and 20 ps on ``pclk``). Each input carries its net's capacitance as a range (``rise_capacitance_range``
+and ``fall_capacitance_range``), from the loads' smallest input capacitance to
+their largest, because an early path such as a capture clock sees the low end.
+The user must therefore apply 5% early and late cell derates to the block
 as to its own cells, and no derate to its checks. The scan ports are free
 while a model is written, so the models time ``scan_en`` for the shift mode,
 and case analysis on it in ``func`` disables those arcs.
@@ -89,13 +92,19 @@ and case analysis on it in ``func`` disables those arcs.
 The project's model check (``make model-check``) compares timing on the
 models with flat timing of the same endpoints, for each pin group of the tile
 and of the top, in both modes, setup at SS and hold at FF. On the final
-database (run gl-eco-11) the tile's models read every group within 3.5 ps of
-flat timing or pessimistic. The top's models read the equalizer inputs' setup
-5.3 ps better than flat timing, 3.1 ps of it from the tile's models, which is
-over the check's 5 ps. Every other group of the top's models is within 3.1
-ps. The setup checks of ``presetn`` are taken against the APB clock's period
-while its paths are bound by the ``clk``-period maximum delay, so the model
-asks for it 8.3 ns earlier than flat timing does.
+database (run gl-eco-12) every group of both levels' models reads within 2.0
+ps of flat timing, or pessimistic. The top's models read the equalizer
+inputs' setup 1.0 ps above flat timing. The setup checks of ``presetn`` are
+taken against the APB clock's period while its paths are bound by the
+``clk``-period maximum delay, so the models ask for it 8.3 ns earlier than
+flat timing does.
+
+The slow models take their clock-to-output arcs from the longest path inside
+the block, where setup binds. A hold check at SS on a path from a block
+output therefore reads the output late. Flat timing of the top found one
+such path 1.4 ps short of hold at SS that the models pass (run gl-eco-12), so
+hold at SS from the block's outputs must be checked with the netlist and
+parasitics.
 
 Pin limits
 ----------
@@ -369,7 +378,7 @@ between its two levels, and counts from the bumps, so the drop above the
 bumps is the chip's. The block draws 197.5 mW at the peak load, eight SRAMs
 at 5 mW included (run gl-eco-11), or about 9.4 mA per bump at 0.7 V. Sign-off
 read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times that power
-(run top-signoff-11).
+(run top-signoff-12).
 
 Known limitations
 =================
@@ -378,16 +387,15 @@ Known limitations
   and obstructions only, so its cells are empty in the GDS, and its power is
   the specification's 5 mW estimate. A real macro of the same size and pin
   edge must replace it, and the timing of its pins must be checked again.
-* The top's own timing models read the equalizer inputs' setup up to 5.3 ps
-  better than flat timing (run gl-eco-11), over the model check's 5 ps. Paths
-  into ``eqN_*`` should be closed with that margin on the model, or with the
-  block's netlist and parasitics.
+* Flat timing of the block misses hold at SS by 1.4 ps on one path from tile
+  1's ``hit_data[15]`` into the top's report path (run gl-eco-12), which the
+  models pass. The block is not signed off on flat timing.
 * The models take the setup checks of ``presetn`` against the APB clock's
   period, while its paths are bound by a maximum delay of one ``clk``
   period, so they ask for it 8.3 ns earlier than flat timing does. This is
   pessimistic.
-* The hold slack at FF is a few picoseconds (+3.2 ps in sign-off, run
-  top-signoff-11), on ``mac_rpt_ready``'s paths into the report collector.
+* The hold slack at FF is a few picoseconds (+3.4 ps in sign-off, run
+  top-signoff-12), on paths in and into the report collector.
   The MAC's output register should not be clocked earlier than the port
   budget's reference.
 * The kit has no antenna rules, so no antenna check was made.

@@ -850,6 +850,105 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - pass (206 of 1,027 windows)
      - 3,936.1
+   * - trunk-inverters
+     - top, band tree of top-rebuild-4: the delay chain's falling edge (4 threads, not routed)
+     - 2f26b6d
+     - INVx2 pairs: band 12 ps early at FF, hold repair stopped at the buffer limit (not kept); two INVx4 in the chain: lock-up latches' edges within 4.7 ps of half a period, latch 3 into tile 0 from -0.2 to +30.6 ps
+     - 25,664
+     - -68.5 (tree)
+     - 
+     - +11.0 (tree)
+     - 
+     - 
+     - 3,905.2
+   * - cap-probe
+     - both levels, the model check's worst equalizer path in each view of top-eco-11 (2 threads)
+     - eb4619f
+     - models carry each input's largest capacitance: tile clk 10.41 fF against 9.27 to 10.41 fF (3.0 ps), top clk 0.78 fF over (2.4 ps); with ranges the tile model reads 38.4 ps against 36.8 flat (39.9 before)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-rebuild-5
+     - top from its band tree, delay chain with two inverters, global route on the fitted layer values (12 threads)
+     - 2f26b6d
+     - global route setup +0.8 ps, hold +0.4 ps; detailed route 0 violations in 103 minutes; routed setup -28.7 ps, hold -25.0 ps (equalizer inputs)
+     - 26,141
+     - -28.7 (routed)
+     - 
+     - -25.0 (routed, FF)
+     - 0
+     - 0 router violations
+     - 3,953.5
+   * - grt-trunk-derate
+     - top, global route of top-rebuild-5 with the trunk's cells and nets derated 1.23 times (3 threads, not routed)
+     - 2f26b6d
+     - tile 6's clock pin 14.9 ps past routed; 979 hold endpoints found, repair stopped after 4 buffers on mac_rpt_ready's paths; setup -2.4 ps, hold +0.6 ps
+     - 
+     - -2.4
+     - 
+     - +0.6
+     - 0
+     - 
+     - 
+   * - top-eco-12
+     - ECO and swaps on top-rebuild-5's routed extraction, tiles' views with capacitance ranges (12 threads)
+     - eb4619f
+     - 463 hold buffers at 281 endpoints, incremental route 0 violations (stage 82 minutes); swaps to setup +3.9 ps, hold +3.4 ps
+     - 26,605
+     - +3.9 (after swaps; -28.7 routed)
+     - 0
+     - +3.4 (FF, scan ports free)
+     - 0
+     - 0 router violations
+     - 3,987.3
+   * - release-bench
+     - both levels, coverage and mutants with the design's own bench alone, as a release run counts them (1 thread)
+     - 2f26b6d
+     - pass at both levels; survivors: tile 4 (two clock-gate enables, the hit resolver's stage 7 reset, a window-control constant), top 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - views-check-11
+     - both levels, the hand-off views of top-eco-11 read back by their consumers (3 threads)
+     - a18200c
+     - 33 of 33 items pass in 27 minutes; the planted faults refused; hold at FF on the views +1.7 ps (mac_rpt_ready)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-12
+     - top, whole sign-off of top-eco-12 (9 threads)
+     - eb4619f
+     - SIGNOFF PASS (30 checks), die-area goal met; IR drop 1.07% VDD, 1.26% VSS; 45 minutes
+     - 26,605
+     - +5.0 (func SS)
+     - 0
+     - +3.4 (FF); +4.4 (TT)
+     - 
+     - pass (206 of 1,027 windows)
+     - 3,997.1
+   * - gl-eco-12
+     - both levels, own checks on top-eco-12's database (3 threads each)
+     - eb4619f
+     - model check PASS (42 groups within 5 ps, worst +2.0 ps); flat timing FAIL (hold at SS -1.4 ps, setup +5.7 ps); SLVT share and layout summary PASS; the static checks' planted faults refused; SLVT 0.55%
+     - 268,589
+     - +5.7 (flat)
+     - 0
+     - -1.4 (flat, SS)
+     - 
+     - 
+     - 
 
 Records:
 
@@ -867,8 +966,31 @@ Records:
 * ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
 * ``scripts/``: the model probe, the DRT-1231 study, the clock probes and the layer RC fit (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
-Pictures: ``bdd_tile_place.png`` (run tile-place-9, registers coloured by unit;
-unregistered logic is grey) and ``bdd_top_place.png`` (run top-place-2).
-``bdd_tile_route.png`` (the GDS of run tile-signoff-2) and ``bdd_top_route.png``
-(the GDS of run top-eco-11, the top after its one detailed route, its ECO and its swaps) show the routed layouts on M2 to M7, drawn by
-``flow/gds_image.py``.
+Pictures, drawn by ``make pictures`` (``flow/pictures/``) from the tile of run
+tile-signoff-6 and the top of run top-eco-12, with sign-off's IR solutions of
+runs tile-signoff-6 and top-signoff-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Shows
+   * - ``bdd_tile_place.png``, ``bdd_top_place.png``, ``bdd_top_band.png``
+     - the final placement coloured by unit, with a legend. Cells that
+       synthesis or repair named take the unit of most of their connected
+       cells.
+   * - ``bdd_tile_route.png``, ``bdd_top_route.png``
+     - signal routing, one colour a layer (M2 to M6 in the tile, M2 to M7 in
+       the top)
+   * - ``bdd_tile_route_west.png``, ``bdd_top_route_corner.png``
+     - crops of 20 um at the tile's west pin edge and of 40 um at the
+       north-west corner of ``u_tile0``, with the supply nets pale
+   * - ``bdd_tile_ir_VDD.png``, ``bdd_tile_ir_VSS.png``, ``bdd_top_ir_VDD.png``, ``bdd_top_ir_VSS.png``
+     - static IR drop of each rail in mV, from sign-off's per-instance
+       voltages
+   * - ``bdd_top_congestion.png``
+     - the global route's usage over capacity in each gcell, summed over the
+       layers
+   * - ``bdd_tile_worst_path.png``, ``bdd_top_worst_path.png``
+     - each level's worst setup path (func, SS, routed extraction) on its
+       placement: data red, launch clock blue, capture clock green

@@ -644,3 +644,261 @@ about 3 hours 45 minutes from its floorplan to GDS, and ``make signoff``
 about 5 hours 5 minutes by these stage times, with the tile to its views in
 about 35 minutes. It was not run from an empty build
 folder.
+
+
+The delay chain's falling edge (run trunk-inverters)
+====================================================
+
+Two ways of giving both edges the same delay through the band's delay chain
+were tried on top-rebuild-4's band tree (``runs/scripts/delay_chain/``):
+
+* Pairs of ``INVx2`` in place of each ``BUFx4f``: 30 pairs balanced the band
+  at SS, but the chain scaled otherwise than the trunk's buffers, so the band
+  came 12 ps earlier at FF. The tree stage's hold repair then stopped at
+  6,803 buffers (``RSZ-0060``, the buffer limit). Not kept.
+* The chain's last buffer and the one halfway along swapped to ``INVx4``
+  (``flow/top/trunk.tcl``), so that each edge runs half of the chain inverted.
+  The chain stays 28 cells long, and the band is balanced again after the
+  swap (743.1 ps against the tiles' 736.1 ps).
+
+At the tree, on placement estimates, SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lock-up latch
+     - Fall less rise less half a period, before
+     - After
+     - Slack into the tile, before
+     - After
+   * - ``scan_lockup_core_1``
+     - 61.3
+     - 0.9
+     - -0.8
+     - +20.2
+   * - ``scan_lockup_core_3``
+     - 65.2
+     - 4.7
+     - -0.2
+     - +30.6
+   * - ``scan_lockup_core_4``
+     - 60.4
+     - 0.2
+     - +10.1
+     - +47.3
+
+The tree stage then put in 5,691 hold buffers (5,195 in top-rebuild-4) and
+ended at setup -68.5 ps (-67.3 ps).
+
+The models' clock pin capacitance (run cap-probe)
+=================================================
+
+The model check's worst equalizer path (``eq7_sym[2]`` into tile 7, func,
+SS, top-eco-11's database) was read in each of its three views. The data
+sides agree within 0.1 ps. The capture clocks do not, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Load on the driver of the clock pin (fF)
+     - That driver's delay
+     - Slack
+   * - flat
+     - 9.81 (``clk_branch_7``)
+     - 24.49
+     - +36.8
+   * - tile models
+     - 10.88 (``clk_branch_7``)
+     - 27.46
+     - +39.9
+   * - top's models
+     - 3.86 (the check's ``BUFx2`` driver on ``clk``), against 3.08 in the
+       other two
+     - 13.19, against 10.75
+     - +42.1
+
+``write_timing_model`` gives each input the load of its net with the loads'
+largest input capacitance. The kit's cells have a capacitance range (1.688 to
+2.258 fF on ``BUFx12f`` A at SS), and an early path, such as the capture
+clock of a setup check, sees the low end. The tile's ``clk`` net reads 9.269 to
+10.408 fF, and its model carries 10.408, so the top's branch buffer clocked
+the model 3.0 ps late, and the top's own ``clk`` 0.78 fF too high added 2.4
+ps more. That is the whole of the top model's 5.3 ps. Each input of both
+levels' views now carries the range (``rise_capacitance_range`` and
+``fall_capacitance_range``, measured on its net in the session that writes
+the view, ``flow/views.tcl`` and ``flow/liberty_limits.py``).
+
+
+Rebuild on the fitted layer values (run top-rebuild-5)
+======================================================
+
+The top was built again from its band tree (commit 2f26b6d, ``make
+top-build``, 12 threads), with the inverters in the delay chain and the
+global route on the fitted layer values. Its global route read::
+
+    stage 5_1_1_slew
+    worst setup -50.6 ps, tns -2959.1 ps
+    worst hold -21.7 ps, tns -508.9 ps
+    [INFO RSZ-0046] Found 498 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -24.124 | -682.057 | u_grant_demux.held_valid$_SDFF_PN0_/D
+    final |       0 |       8 |            0 |    +0.1% |  -7.099 |  -9.578 | u_report_collector.out_data[1]$_SDFFE_PN0P_/D
+    stage 5_1_grt
+    worst setup 0.8 ps, tns 0.0 ps
+    worst hold 0.4 ps, tns 0.0 ps
+
+Both of the last figures lie on ``mac_rpt_ready``'s paths into the report
+collector. The lock-up latches no longer bound setup. The detailed route
+ended with no violations in 103 minutes, and the routed extraction read setup
+-28.7 ps and hold -25.0 ps. The ECO then repaired hold at 281 endpoints with
+463 buffers, on the equalizer inputs of the tiles (worst ``u_tile6/eq_valid``),
+so its incremental route ran again over the whole die.
+
+The equalizer inputs' hold was never repaired at the global route, because
+it read them as met. Tile 6's ``eq6_valid`` at FF, in ps
+(``runs/scripts/grt_clock/grclk_tiles.tcl`` and ``routed_eq.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Budget reference
+     - ``u_tile6/clk``
+     - ``clk_trunk_6/Y``
+     - Hold
+   * - global route, fitted layer values
+     - 396.3
+     - 282.7
+     - 238.6
+     - +34.6
+   * - flow's extraction, routed
+     - 377.7
+     - 321.2
+     - 279.8
+     - -25.0
+
+The fit brought tile 6's clock pin from 59 ps early to 38.5 ps early, but
+each trunk stage still reads about 5 ps faster on the estimate than routed
+(28.7 against 40.4 ps for ``clk_trunk_6`` at FF), and the band's reference
+register reads 18.6 ps late. A fit over every routed net weights the
+signal nets, whose RC is mostly wire, while the trunk's stages carry via
+stacks from M7 to each buffer and the band's leaves run on M2 to M4. The
+next step is to calibrate the clock nets on their own, for example by
+derating the trunk's cells and nets at the global route by the measured
+ratio, so that its hold repair sees the equalizer inputs as routed.
+
+A trial global route with the trunk derated (run grt-trunk-derate, not
+routed) took the trunk's cells and nets 1.23 times slower, the mean ratio of
+its routed stage delays to their estimates (``set_timing_derate`` on those
+cells and nets, on top of the 5% OCV). Tile 6's clock pin then read 336.1 ps at
+FF, 14.9 ps past the routed figure, since the routed stages spread from 25.7
+to 45.8 ps where the estimate gives each about 29. The repair found 979 hold
+endpoints under its margin, against 498, the equalizer inputs among them, but
+stopped after 4 buffers::
+
+    [INFO RSZ-0046] Found 979 endpoints with hold violations.
+        final |       0 |       4 |            0 |    +0.1% | -15.522 | -120.271 | u_report_collector.out_data[4]$_SDFFE_PN0P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The worst endpoint lies on ``mac_rpt_ready``'s paths, whose setup leaves no
+room for a hold buffer. The repair ended there after a handful of buffers, as
+it had in the build itself (8 buffers), while in run grt-calibrated, where
+those paths still had setup to spare, it went on to 571. So two things keep
+the global route's hold repair from covering the routed top: the trunk's
+estimate, and the report collector's paths, which end the repair early
+because their setup and hold windows nearly touch. Neither is fixed yet.
+
+
+ECO and sign-off of the rebuild (runs top-eco-12 and top-signoff-12)
+====================================================================
+
+The tiles' views were written again with the capacitance ranges (commit
+eb4619f) before the ECO started, and are otherwise byte-identical to those
+that the top's floorplan, tree and routes read. The ECO and everything after
+it read the new ones::
+
+    eco: setup -28.7 ps, hold -25.0 ps, 0 slew and 0 capacitance violations on the routed top
+        0 |       0 |       0 |            0 |    +0.0% | -25.047 | -2964.712 | u_tile6/eq_valid
+    final |       0 |     463 |            0 |    +0.0% |   3.012 |   0.000 | u_tile6/eq_sym[16]
+    eco: 928 nets routed again (928 on changed cells, 0 long ones)
+    eco: 1428 more nets of 1989 cells next to 464 changed ones lose their wires and keep their guides
+    eco: setup round 2, 1 cells to SLVT, worst setup 10.7 ps
+    eco: hold round 1, 12 paths under 5.0 ps, 2 cells slower, worst hold 3.4 ps, worst setup 3.9 ps
+
+The incremental route ended with no violations and no DRT-1231, and the
+stage took 82 minutes, as in top-eco-11. Sign-off of the result::
+
+    PASS  slack        36 of 36 items passed, 188 s
+    PASS  ir           2 of 2 items passed, 1074 s
+    PASS  drc          3 of 3 items passed, 2705 s
+    figures: ... die_area_um2=96207 ... cell_area_um2=3997.1 ... setup_slack_ns=0.00504 hold_slack_ns=0.003414 ...
+    SIGNOFF PASS bdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-11
+     - top-signoff-12
+   * - setup, func SS (ps)
+     - +8.1
+     - +5.0 (``mac_rpt_ready`` into the report collector)
+   * - hold, FF (ps)
+     - +3.2
+     - +3.4 (a scan path inside the report collector)
+   * - hold, TT (ps)
+     - +5.6
+     - +4.4
+   * - IR drop, VDD and VSS
+     - 1.07%, 1.26%
+     - 1.07%, 1.26%
+   * - model check, worst group above flat (ps)
+     - +5.3 (top's models, equalizer setup, FAIL)
+     - +2.0 (tile models, control in setup)
+   * - flat timing, setup and hold (ps)
+     - +4.6, +3.6
+     - +5.7, -1.4 (hold at SS, FAIL)
+
+The model check passes every group of both levels' models, within 2.0 ps of
+flat timing or pessimistic: the top's models now read the equalizer inputs'
+setup 1.0 ps above flat timing (5.3 ps before), and the tiles' models 1.6 ps
+(3.1 ps before).
+
+Flat timing fails hold at SS by 1.4 ps on one path, from ``u_tile1``'s
+``hit_data[15]`` register into ``g_port[1].u_return`` (0.6 ps on
+``hit_data[21]``). Sign-off reads the tiles as models and passes it. The
+slow models take their clock-to-output arcs from the longest path inside the
+tile, where setup binds, so a tile output's shortest path at SS is read late,
+and neither the ECO nor the swaps saw this miss. It stands in
+``signoff/pending`` under ``flat-timing``.
+
+Stage times of the rebuild, in seconds (``build/stage_times.txt``, 12 threads
+for the build, 9 for sign-off beside the own checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - band tree and trunk
+     - 547
+   * - global route and its repairs
+     - 954
+   * - detailed route
+     - 6,198
+   * - ECO with its incremental route
+     - 4,920
+   * - threshold swaps, finish and GDS
+     - 276
+   * - timing models and constraints, one corner or mode at a time
+     - 409
+   * - sign-off
+     - 2,728
+
+From the band tree to its views the top took 3 hours 42 minutes, 82 minutes
+of it in the ECO. With the top's floorplan and placement (about 8 minutes in
+top-rebuild-4), the tile to its views (about 60 minutes by the log times of
+its last build, not timed in a record) and the top's sign-off, ``make
+signoff`` would take about 5 hours 35 minutes, over the five-hour goal. It was
+not run from an empty build folder. Without the ECO's route it would take
+about 4 hours 15 minutes.
