@@ -1,6 +1,8 @@
 PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
+# a release run adds --release, which runs the release bars as well
+SIGNOFF_FLAGS ?= --record
 
 export TMPDIR := /tmp
 
@@ -45,21 +47,21 @@ signoff:
 	exit $$status
 
 signoff-tile: tile-gds tile-views
-	$(TIMED) signoff_tile $(SIGNOFF) run signoff/bdd_tile.toml -j $(THREADS) --record --out build/signoff/bdd_tile
+	$(TIMED) signoff_tile $(SIGNOFF) run signoff/bdd_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/bdd_tile
 
 signoff-top:
 	$(MAKE) -f flow/top.mk top-gds
-	$(TIMED) signoff_top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --record --out build/signoff/bdd_top
+	$(TIMED) signoff_top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/bdd_top
 
 # the parallel parts of signoff, with their cores
 signoff-tile-beside:
-	$(TIMED) signoff_tile taskset -c 12-14 $(SIGNOFF) run signoff/bdd_tile.toml -j 3 --record --out build/signoff/bdd_tile
+	$(TIMED) signoff_tile taskset -c 12-14 $(SIGNOFF) run signoff/bdd_tile.toml -j 3 $(SIGNOFF_FLAGS) --out build/signoff/bdd_tile
 
 top-build:
 	$(MAKE) -j1 -f flow/top.mk top-gds top-views THREADS=12 CPUS=0-11
 
 signoff-top-beside:
-	$(TIMED) signoff_top taskset -c 0-8 $(SIGNOFF) run signoff/bdd_top.toml -j 9 --record --out build/signoff/bdd_top
+	$(TIMED) signoff_top taskset -c 0-8 $(SIGNOFF) run signoff/bdd_top.toml -j 9 $(SIGNOFF_FLAGS) --out build/signoff/bdd_top
 
 own-checks-beside:
 	$(TIMED) own_checks $(MAKE) -j1 -k own-checks CHECKS_CPUS=9-11 CHECKS_THREADS=3 GL_CPUS=12-14 GL_THREADS=3
