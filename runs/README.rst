@@ -941,11 +941,22 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
    * - gl-eco-12
      - both levels, own checks on top-eco-12's database (3 threads each)
      - eb4619f
-     - model check PASS (42 groups within 5 ps, worst +2.0 ps); flat timing FAIL (hold at SS -1.4 ps, setup +5.7 ps); SLVT share and layout summary PASS; the static checks' planted faults refused; SLVT 0.55%
+     - model check PASS (42 groups within 5 ps, worst +2.0 ps); flat timing FAIL (hold at SS -1.4 ps, setup +5.7 ps); SLVT share and layout summary PASS; the static checks' planted faults refused; SLVT 0.55%; scan shift PASS at both levels; power shares and SRAM enable rate not finished
      - 268,589
      - +5.7 (flat)
      - 0
      - -1.4 (flat, SS)
+     - 
+     - 
+     - 
+   * - views-check-12
+     - both levels, the hand-off views of top-eco-12 read back by their consumers (3 threads)
+     - eb4619f
+     - 29 of 33 items pass; FAIL: hold at SS -1.4 ps (flat), setup at SS 3.2 and 3.9 ps off flat timing and sign-off against tolerances of 3.0 and 3.4 ps; the planted faults refused
+     - 
+     - 
+     - 
+     - 
      - 
      - 
      - 
