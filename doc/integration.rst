@@ -211,7 +211,7 @@ A test is run as follows:
    the shifted values are left in every register.
 
 The chain lengths and inversions are those of the routed netlists (own check
-``scan-shift``, run gl-eco-11), which shifted a pattern through every chain.
+``scan-shift``, run gl-eco-12), which shifted a pattern through every chain.
 No chain ends on the first stage of a synchronizer.
 
 Power
@@ -219,7 +219,7 @@ Power
 
 Standard-cell power of the routed block at TT and 0.7 V, from gate-level
 simulation of the block's own bench with the routed netlists and their
-extraction (own check ``power-shares``, run gl-eco-11):
+extraction (own check ``power-shares``, run gl-eco-12):
 
 .. list-table::
    :header-rows: 1
@@ -229,22 +229,22 @@ extraction (own check ``power-shares``, run gl-eco-11):
      - Clock share (mW)
      - Share of peak
    * - peak (``test=peak``)
-     - 157.50
+     - 157.67
      - 29.95
      - 100%
    * - partial (``test=partial``)
-     - 44.82
+     - 44.91
      - 13.24
-     - 28.46%
+     - 28.48%
    * - idle (``test=idle``)
      - 8.77
-     - 6.02
-     - 5.57%
+     - 6.03
+     - 5.56%
 
 The grant SRAMs are counted at 5 mW each (40 mW for eight, *estimate*), as the
 specification gives, since the PDK's SRAM model is abstract. Its own Liberty
 power (23.90 mW for eight) is left out of the figures above. At the peak load
-the block draws about 197.5 mW with the SRAMs.
+the block draws about 197.7 mW with the SRAMs.
 
 Obligations of the equalizers and FEC decoders
 ==============================================
@@ -375,8 +375,8 @@ bump array must be aligned to these positions, and a different origin has to
 be given before the block's grid is built. The block's static drop is held to
 2.4% at the peak workload's power (3% at 1.25 times that power), shared
 between its two levels, and counts from the bumps, so the drop above the
-bumps is the chip's. The block draws 197.5 mW at the peak load, eight SRAMs
-at 5 mW included (run gl-eco-11), or about 9.4 mA per bump at 0.7 V. Sign-off
+bumps is the chip's. The block draws 197.7 mW at the peak load, eight SRAMs
+at 5 mW included (run gl-eco-12), or about 9.4 mA per bump at 0.7 V. Sign-off
 read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times that power
 (run top-signoff-12).
 

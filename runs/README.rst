@@ -941,7 +941,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
    * - gl-eco-12
      - both levels, own checks on top-eco-12's database (3 threads each)
      - eb4619f
-     - model check PASS (42 groups within 5 ps, worst +2.0 ps); flat timing FAIL (hold at SS -1.4 ps, setup +5.7 ps); SLVT share and layout summary PASS; the static checks' planted faults refused; SLVT 0.55%; scan shift PASS at both levels; power shares and SRAM enable rate not finished
+     - model check PASS (42 groups within 5 ps, worst +2.0 ps); flat timing FAIL (hold at SS -1.4 ps, setup +5.7 ps); SLVT share and layout summary PASS; the static checks' planted faults refused; SLVT 0.55%; scan shift PASS at both levels; power shares PASS (idle 5.56%, partial 28.48% of peak); SRAM enable rate PASS (0.382%); the gate-level planted faults not finished
      - 268,589
      - +5.7 (flat)
      - 0
