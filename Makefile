@@ -74,11 +74,11 @@ views: tile-gds tile-views
 	mkdir -p $(VIEWS)/pins
 	cp build/bdd_top/6_final.gds $(VIEWS)/bdd_top.gds
 	cp build/bdd_top/views/bdd_top.lef build/bdd_top/views/bdd_top.v build/bdd_top/views/bdd_top.spef $(VIEWS)/
-	cp build/bdd_top/views/bdd_top_slow.lib build/bdd_top/views/bdd_top_typical.lib build/bdd_top/views/bdd_top_fast.lib $(VIEWS)/
+	cp build/bdd_top/views/bdd_top_slow.lib build/bdd_top/views/bdd_top_slow_min.lib build/bdd_top/views/bdd_top_typical.lib build/bdd_top/views/bdd_top_fast.lib $(VIEWS)/
 	cp build/bdd_top/views/bdd_top_func.sdc build/bdd_top/views/bdd_top_shift.sdc $(VIEWS)/
 	cp build/bdd_tile/6_final.gds $(VIEWS)/bdd_tile.gds
 	cp build/bdd_tile/views/bdd_tile.lef build/bdd_tile/views/bdd_tile.v build/bdd_tile/views/bdd_tile.spef $(VIEWS)/
-	cp build/bdd_tile/views/bdd_tile_slow.lib build/bdd_tile/views/bdd_tile_typical.lib build/bdd_tile/views/bdd_tile_fast.lib $(VIEWS)/
+	cp build/bdd_tile/views/bdd_tile_slow.lib build/bdd_tile/views/bdd_tile_slow_min.lib build/bdd_tile/views/bdd_tile_typical.lib build/bdd_tile/views/bdd_tile_fast.lib $(VIEWS)/
 	cp build/bdd_tile/views/bdd_tile_func.sdc build/bdd_tile/views/bdd_tile_shift.sdc $(VIEWS)/
 	cp flow/pins/*.txt $(VIEWS)/pins/
 	@echo "views: $(VIEWS)"

@@ -61,7 +61,7 @@ tile-route: $(TILE_BUILD)/5_route.odb
 tile-eco: $(TILE_BUILD)/5_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
-tile-views: $(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib \
+tile-views: $(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_slow_min.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib \
   $(TILE_VIEWS)/bdd_tile_power.txt $(TILE_VIEWS)/bdd_tile_func.sdc $(TILE_VIEWS)/bdd_tile_shift.sdc
 
 $(TILE_BUILD)/1_synth.v: $(call content,$(TILE_RTL)) $(call content,$(TILE_SETTINGS)) $(call content,flow/synth.tcl) $(call content,flow/platform.tcl)
@@ -113,7 +113,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
 
 # abstract, netlist, parasitics and timing models of the routed tile, one session a corner
-$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)
+$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_slow_min.lib &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)
 	$(call views_stage,WC,slow)
 
 $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_power.txt &: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef $(call content,$(TILE_SDC)) $(call content,flow/views.tcl)

@@ -51,7 +51,7 @@ endef
 top-sources: signoff/bdd_top.sources.toml
 
 # the routed tile's views come from the tile flow
-$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib $(TILE_VIEWS)/bdd_tile_power.txt &:
+$(TILE_VIEWS)/bdd_tile.lef $(TILE_VIEWS)/bdd_tile_slow.lib $(TILE_VIEWS)/bdd_tile_slow_min.lib $(TILE_VIEWS)/bdd_tile_typical.lib $(TILE_VIEWS)/bdd_tile_fast.lib $(TILE_VIEWS)/bdd_tile_power.txt &:
 	$(MAKE) -f flow/Makefile tile-views
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -91,13 +91,14 @@ top-eco: $(TOP_BUILD)/5_swap.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/4_1_band.odb: $(TOP_BUILD)/3_place.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/cts.tcl)
+$(TOP_BUILD)/4_1_band.odb: $(TOP_BUILD)/3_place.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/cts.tcl) \
+  $(call content,flow/top/corners.tcl $(TILE_VIEWS)/bdd_tile_slow_min.lib)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),cts,4_1_band)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_band.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/trunk.tcl) $(call content,flow/summary.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),trunk,4_2_trunk)
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/global_route.tcl flow/top/layer_rc.tcl flow/top/repair.tcl)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(call content,$(TOP_BACK_END)) $(call content,flow/top/global_route.tcl flow/top/layer_rc.tcl flow/top/clock_ratios.tcl flow/top/repair.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),global_route,5_1_grt)
 
 $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef &: $(TOP_BUILD)/5_1_grt.odb $(call content,$(TOP_BACK_END)) $(call content,flow/route.tcl)
@@ -117,20 +118,21 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TO
 	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),finish,6_final)
 
 # abstract, netlist, parasitics, timing models and constraints of the routed top, one session a corner or mode
-$(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib &: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl)
+$(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib $(TOP_VIEWS)/bdd_top_slow_min.lib &: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) \
+  $(call content,flow/views.tcl flow/top/corners.tcl)
 	$(call top_views,WC,slow)
 
-$(TOP_VIEWS)/bdd_top_typical.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl)
+$(TOP_VIEWS)/bdd_top_typical.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl flow/top/corners.tcl)
 	$(call top_views,TC,typical)
 
-$(TOP_VIEWS)/bdd_top_fast.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl)
+$(TOP_VIEWS)/bdd_top_fast.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(call content,$(TOP_SDC)) $(call content,flow/views.tcl flow/top/corners.tcl)
 	$(call top_views,BC,fast)
 
 $(TOP_VIEWS)/bdd_top_%.sdc: $(TOP_BUILD)/6_final.odb $(call content,$(TOP_SDC)) $(call content,flow/sdc_view.tcl)
 	$(TIMED) top_views_$* env SETTINGS=$(TOP_SETTINGS) BUILD=$(TOP_BUILD) SIGNOFF_MODE=$* $(PIN) $(OPENROAD) -exit -no_init \
 	  flow/sdc_view.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
 
-top-views: $(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib $(TOP_VIEWS)/bdd_top_typical.lib $(TOP_VIEWS)/bdd_top_fast.lib \
+top-views: $(TOP_VIEWS)/bdd_top.lef $(TOP_VIEWS)/bdd_top_slow.lib $(TOP_VIEWS)/bdd_top_slow_min.lib $(TOP_VIEWS)/bdd_top_typical.lib $(TOP_VIEWS)/bdd_top_fast.lib \
   $(TOP_VIEWS)/bdd_top_func.sdc $(TOP_VIEWS)/bdd_top_shift.sdc
 
 # The technology's LEF paths count from the DEF's folder: from anywhere else the vias are lost.

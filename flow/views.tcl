@@ -9,9 +9,8 @@ file mkdir $views
 read_db $build/6_final.odb
 read_kit_liberty $corner
 if {[info exists macro_views]} {
-  foreach file [dict get $macro_views $corner] {
-    read_liberty $file
-  }
+  source flow/top/corners.tcl
+  read_macro_views $corner
 }
 
 # The models are written without the input driving cell, because write_timing_model counts
@@ -139,13 +138,25 @@ proc output_arrival {port edge min_max} {
   set arrival [get_property [lindex [get_property $path points] end] arrival]
   return [list $arrival [get_property [get_property $path startpoint_clock] period]]
 }
+# The slow view's arcs carry the longest path, so a user that times hold at SS on it never sees an
+# output's shortest path: flat timing of the top missed hold at SS by 1.4 ps on u_tile1's hit_data[15]
+# where sign-off, on the models, passed (run gl-eco-12). The slow session therefore also writes a
+# slow_min view, the same model with each table shifted to the shortest path, which the user reads
+# for the slow corner's early paths (read_liberty -min).
 set load_ff 1.44
 set_load $load_ff [all_outputs]
+set min_arcs {}
 foreach port [all_outputs] {
   foreach edge {rise fall} {
     set arrival [output_arrival $port $edge [expr {$tag eq "slow" ? "max" : "min"}]]
     if {$arrival ne ""} {
       lappend arcs [format "delay %s %s %.3f %g %.3f" [get_full_name $port] $edge {*}[linsert $arrival 1 $load_ff]]
+    }
+    if {$tag eq "slow"} {
+      set shortest [output_arrival $port $edge min]
+      if {$shortest ne ""} {
+        lappend min_arcs [format "delay %s %s %.3f %g %.3f" [get_full_name $port] $edge {*}[linsert $shortest 1 $load_ff]]
+      }
     }
   }
 }
@@ -168,6 +179,11 @@ foreach port [all_inputs] {
 set handle [open $views/${design}_$tag.arcs w]
 puts $handle [join $arcs \n]
 close $handle
+if {$tag eq "slow"} {
+  set handle [open $views/${design}_slow_min.arcs w]
+  puts $handle [join [concat [lsearch -all -inline -not -glob $arcs {delay *}] $min_arcs] \n]
+  close $handle
+}
 
 # write_timing_model lists the supply pins as signal inputs, so they become pg_pins
 set handle [open $liberty]
@@ -195,6 +211,18 @@ close $handle
 
 # pin limits: the cells' default_max_transition (320 ps at every corner) at the inputs, and at the
 # outputs the load at which the pin's own transition reaches it
+if {$tag eq "slow"} {
+  set min_liberty $views/${design}_slow_min.lib
+  set min_text $text
+  if {![regsub "^library \\(${design}_slow\\)" $min_text "library (${design}_slow_min)" min_text]} {
+    error "no library ${design}_slow in $liberty"
+  }
+  set handle [open $min_liberty w]
+  puts -nonewline $handle $min_text
+  close $handle
+  exec python3 flow/liberty_limits.py $min_liberty --arcs $views/${design}_slow_min.arcs --slew-limit 320 >@ stdout
+  puts "views: $min_liberty"
+}
 exec python3 flow/liberty_limits.py $liberty --arcs $views/${design}_$tag.arcs --slew-limit 320 >@ stdout
 puts "views: $liberty"
 

@@ -21,6 +21,10 @@ set macro_views [dict create \
   WC [list $tile_views/bdd_tile_slow.lib $lib_dir/fakeram_256x64.lib] \
   TC [list $tile_views/bdd_tile_typical.lib $lib_dir/fakeram_256x64.lib] \
   BC [list $tile_views/bdd_tile_fast.lib $lib_dir/fakeram_256x64.lib]]
+# The tiles' slow views carry their outputs' longest paths; each stage that times hold at SS reads the
+# slow_min twin for the early paths (flow/top/corners.tcl), since the top's repairs otherwise never
+# saw a tile output's shortest path there (flat timing -1.4 ps at SS in run gl-eco-12).
+set macro_min_views [dict create WC [list $tile_views/bdd_tile_slow.lib $tile_views/bdd_tile_slow_min.lib]]
 set core_margin 1.08
 set strip_width 5.0
 set channel_height 8.0

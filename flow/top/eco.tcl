@@ -1,6 +1,7 @@
 # eco on the routed top: rows on the tiles' edges cleared, timing, hold in both modes and slew
 # repaired from extracted parasitics, and the changed (and, if set, the long) nets routed again
 source flow/platform.tcl
+source flow/top/corners.tcl
 source flow/summary.tcl
 source $::env(SETTINGS)
 source flow/settings/bdd_top_eco.tcl
@@ -15,7 +16,7 @@ set crossed {}
 if {[info exists blocks_crossed]} {
   set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
 }
-read_kit_corners $corners
+read_top_corners $corners
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file

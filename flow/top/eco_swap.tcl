@@ -1,5 +1,6 @@
 # threshold swaps on the routed top: each cell keeps its footprint and pins, so no wire changes
 source flow/platform.tcl
+source flow/top/corners.tcl
 source flow/summary.tcl
 source $::env(SETTINGS)
 source flow/settings/bdd_top_eco.tcl
@@ -8,7 +9,7 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 read_db $build/5_eco.odb
-read_kit_corners $eco_swap_corners
+read_top_corners $eco_swap_corners
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file

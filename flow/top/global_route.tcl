@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source flow/top/corners.tcl
 source flow/summary.tcl
 source $::env(SETTINGS)
 source flow/top/repair.tcl
@@ -10,7 +11,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set crossed [lmap name $blocks_crossed {[ord::get_db] findMaster $name}]
 
-read_kit_corners $corners
+read_top_corners $corners
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -18,6 +19,15 @@ source $rc_script
 source flow/top/layer_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 mark_dont_use $dont_use
+
+# The estimate reads the clock trees otherwise than the routed extraction: the trunk's stages 0.83 to
+# 1.41 times as slow once routed, the band's tree, delay chain and branches 0.96 times (run
+# trunk-calibration on top-rebuild-5), which put tile 6's clock pin 38.5 ps early at FF and the band's
+# budget reference 18.6 ps late, so that the equalizer inputs read +34.6 ps of hold here and -25.0 ps
+# routed. Every clock cell and net is derated by its ratio, on top of the constraints' 5% OCV, for this
+# stage's repairs alone.
+source flow/top/clock_ratios.tcl
+derate_clock_network [ord::get_db_block] $grt_clock_ratio $grt_trunk_ratios
 
 # Tile outputs without an arc are buffered on placement estimates, since insert_buffer crashed in the
 # detailed placer's legalisation once the global route had run in the session (SIGFPE in

@@ -122,3 +122,47 @@ proc repair_hold {micron margin_ps buffer breaks_setup prefix} {
   set_case_analysis 0 $scan_ports
   puts "repair: $count hold endpoints took a buffer of their own"
 }
+
+# Every clock net and the cell that drives it derated by ratio on top of the constraints' OCV, and each
+# trunk stage (a cell and the net into it) by its own ratio from trunk_ratios, for the global route's
+# estimate: see flow/top/clock_ratios.tcl.
+proc derate_clock_network {block ratio trunk_ratios} {
+  set early [expr {0.95 * $ratio}]
+  set late [expr {1.05 * $ratio}]
+  set nets 0
+  set cells [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "derate: clock net [$net getName] is not one net in the timer"
+    }
+    set_timing_derate -early $early -net_delay $sta_net
+    set_timing_derate -late $late -net_delay $sta_net
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $cells] {
+    set cell [get_cells $name]
+    set_timing_derate -early $early -cell_delay $cell
+    set_timing_derate -late $late -cell_delay $cell
+  }
+  dict for {name stage_ratio} $trunk_ratios {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "derate: no trunk stage $name"
+    }
+    set cell [get_cells $name]
+    set net [get_nets [[[$inst findITerm A] getNet] getName]]
+    foreach kind {cell_delay net_delay} object [list $cell $net] {
+      set_timing_derate -early [expr {0.95 * $stage_ratio}] -$kind $object
+      set_timing_derate -late [expr {1.05 * $stage_ratio}] -$kind $object
+    }
+  }
+  puts [format "derate: %d clock nets and %d clock cells at %.3f, %d trunk stages at their own ratios" \
+    $nets [dict size $cells] $ratio [dict size $trunk_ratios]]
+}

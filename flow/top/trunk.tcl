@@ -1,11 +1,12 @@
 source flow/platform.tcl
+source flow/top/corners.tcl
 source flow/summary.tcl
 source $::env(SETTINGS)
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
 read_db $build/4_1_band.odb
-read_kit_corners $corners
+read_top_corners $corners
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 source $rc_script
