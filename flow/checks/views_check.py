@@ -14,7 +14,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from common import describe, run_tool, session_faults
 
 DESIGNS = {"tile": "bdd_tile", "top": "bdd_top"}
-CORNERS = {"slow": ("WC", "SS"), "typical": ("TC", "TT"), "fast": ("BC", "FF")}
+# slow_min: the slow model with each output arc on its shortest path, for early paths at SS
+CORNERS = {"slow": ("WC", "SS"), "slow_min": ("WC", "SS"), "typical": ("TC", "TT"), "fast": ("BC", "FF")}
 TIMING_CORNERS = ("slow", "fast")
 EDGES = ("north", "south", "east", "west")
 SUPPLY_USES = ("POWER", "GROUND")
@@ -39,7 +40,7 @@ parser.add_argument("--tile-signoff", required=True, help="the tile's sign-off r
 parser.add_argument("--top-signoff", required=True, help="the top's sign-off report.json")
 parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=sorted(DESIGNS))
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"], choices=sorted(CORNERS))
+parser.add_argument("--corners", nargs="+", default=["slow", "slow_min", "typical", "fast"], choices=sorted(CORNERS))
 parser.add_argument("--tiles", type=int, default=8)
 parser.add_argument("--slew-limit", type=float, default=320.0, help="ps, the max_transition of every input")
 parser.add_argument("--tolerance", type=float, default=1.0,

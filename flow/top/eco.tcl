@@ -5,6 +5,8 @@ source flow/top/corners.tcl
 source flow/summary.tcl
 source $::env(SETTINGS)
 source flow/settings/bdd_top_eco.tcl
+source flow/settings/bdd_top_swap.tcl
+source flow/top/swaps.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -38,7 +40,7 @@ puts "eco: setup $setup ps, hold $hold ps, [sta::max_slew_violation_count] slew 
 # cells and places before the eco
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
 
 # The long nets are routed again below, so their old routes do not judge their drivers: slew and
@@ -117,7 +119,17 @@ if {"slew" in $eco_repair} {
 if {"setup" in $eco_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 }
+# Hold takes threshold swaps first (flow/top/swaps.tcl): a swap keeps the cell's footprint and pins, so
+# it routes nothing again, where any hold buffer costs an incremental route whose first two passes
+# cover the whole die (82 minutes in run top-eco-12). Buffers go only where the swaps leave hold under
+# the margin.
 if {"hold" in $eco_repair} {
+  set scan_ports [get_ports {scan_en scan_mode}]
+  set count [hold_swaps $eco_hold_margin_ps $eco_swap_hold_setup_floor_ps $eco_swap_rounds]
+  foreach swap $swaps {
+    puts "eco: swap [join $swap { }]"
+  }
+  puts "eco: $count hold swaps ahead of the hold buffers"
   repair_hold $micron $eco_hold_margin_ps [cell_name $hold_buffer $flop_vt] $hold_breaks_setup eco_hold
 }
 if {[llength $eco_repair] == 0} {
@@ -129,7 +141,7 @@ set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[lsearch -exact $freed $inst] >= 0} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
@@ -166,7 +178,7 @@ set reroute [dict create]
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
