@@ -20,14 +20,16 @@ source flow/top/layer_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 mark_dont_use $dont_use
 
-# The estimate reads the clock trees otherwise than the routed extraction: the trunk's stages 0.83 to
-# 1.41 times as slow once routed, the band's tree, delay chain and branches 0.96 times (run
-# trunk-calibration on top-rebuild-5), which put tile 6's clock pin 38.5 ps early at FF and the band's
-# budget reference 18.6 ps late, so that the equalizer inputs read +34.6 ps of hold here and -25.0 ps
-# routed. Every clock cell and net is derated by its ratio, on top of the constraints' 5% OCV, for this
-# stage's repairs alone.
+# The estimate reads the clock trees otherwise than the routed extraction: the trunk's wires up to 1.9
+# times as slow once routed, the report collector's leaf buffers 0.86 times, the clock nets overall
+# 0.91 times (run clock-calibration on top-rebuild-5). That put tile 6's clock pin 38.5 ps early at FF
+# and the band's budget reference 18.6 ps late, so that the equalizer inputs read +34.6 ps of hold here
+# and -25.0 ps routed, and the report collector 19 ps late, so that mac_rpt_ready's paths, whose setup
+# and hold windows nearly touch, took hold buffers that broke their setup (-56.5 ps in run
+# top-rebuild-6a, with one ratio for every clock cell but the trunk). Every clock cell and net is
+# derated by its measured ratio, on top of the constraints' 5% OCV, for this stage's repairs alone.
 source flow/top/clock_ratios.tcl
-derate_clock_network [ord::get_db_block] $grt_clock_ratio $grt_trunk_ratios
+derate_clock_network [ord::get_db_block] $grt_clock_ratio $grt_clock_cell_ratios $grt_clock_wire_ratios
 
 # Tile outputs without an arc are buffered on placement estimates, since insert_buffer crashed in the
 # detailed placer's legalisation once the global route had run in the session (SIGFPE in

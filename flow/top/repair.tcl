@@ -123,12 +123,11 @@ proc repair_hold {micron margin_ps buffer breaks_setup prefix} {
   puts "repair: $count hold endpoints took a buffer of their own"
 }
 
-# Every clock net and the cell that drives it derated by ratio on top of the constraints' OCV, and each
-# trunk stage (a cell and the net into it) by its own ratio from trunk_ratios, for the global route's
-# estimate: see flow/top/clock_ratios.tcl.
-proc derate_clock_network {block ratio trunk_ratios} {
-  set early [expr {0.95 * $ratio}]
-  set late [expr {1.05 * $ratio}]
+# Every clock net and the cell that drives it derated by ratio on top of the constraints' 5% OCV, then
+# each cell in cell_ratios by its own ratio, and each net into a cell of wire_ratios (cell, its clock
+# pin, ratio) by the mean ratio of its cells, for the global route's estimate: see
+# flow/top/clock_ratios.tcl. A calibrated cell that this build lacks keeps the common ratio.
+proc derate_clock_network {block ratio cell_ratios wire_ratios} {
   set nets 0
   set cells [dict create]
   foreach net [$block getNets] {
@@ -137,8 +136,7 @@ proc derate_clock_network {block ratio trunk_ratios} {
     if {[llength $sta_net] != 1} {
       error "derate: clock net [$net getName] is not one net in the timer"
     }
-    set_timing_derate -early $early -net_delay $sta_net
-    set_timing_derate -late $late -net_delay $sta_net
+    derate_object -net_delay $sta_net $ratio
     incr nets
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -147,22 +145,37 @@ proc derate_clock_network {block ratio trunk_ratios} {
     }
   }
   foreach name [dict keys $cells] {
-    set cell [get_cells $name]
-    set_timing_derate -early $early -cell_delay $cell
-    set_timing_derate -late $late -cell_delay $cell
+    derate_object -cell_delay [get_cells $name] $ratio
   }
-  dict for {name stage_ratio} $trunk_ratios {
+  set own 0
+  set absent 0
+  foreach {name cell_ratio} $cell_ratios {
+    if {[$block findInst $name] eq "NULL"} {
+      incr absent
+      continue
+    }
+    derate_object -cell_delay [get_cells $name] $cell_ratio
+    incr own
+  }
+  set sums [dict create]
+  foreach {name pin wire_ratio} $wire_ratios {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "derate: no trunk stage $name"
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+      incr absent
+      continue
     }
-    set cell [get_cells $name]
-    set net [get_nets [[[$inst findITerm A] getNet] getName]]
-    foreach kind {cell_delay net_delay} object [list $cell $net] {
-      set_timing_derate -early [expr {0.95 * $stage_ratio}] -$kind $object
-      set_timing_derate -late [expr {1.05 * $stage_ratio}] -$kind $object
-    }
+    set net [[[$inst findITerm $pin] getNet] getName]
+    dict lappend sums $net $wire_ratio
   }
-  puts [format "derate: %d clock nets and %d clock cells at %.3f, %d trunk stages at their own ratios" \
-    $nets [dict size $cells] $ratio [dict size $trunk_ratios]]
+  dict for {net values} $sums {
+    derate_object -net_delay [get_nets $net] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  puts [format "derate: %d clock nets and %d clock cells at %.3f; %d cells and %d nets at their own ratios, %d calibrated cells absent" \
+    $nets [dict size $cells] $ratio $own [dict size $sums] $absent]
+}
+
+# one object's early and late derates: the constraints' 5% OCV times ratio
+proc derate_object {kind object ratio} {
+  set_timing_derate -early [expr {0.95 * $ratio}] $kind $object
+  set_timing_derate -late [expr {1.05 * $ratio}] $kind $object
 }

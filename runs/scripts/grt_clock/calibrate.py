@@ -2,88 +2,81 @@
 
 usage: calibrate.py GR_LOG ROUTED_LOG RUN > flow/top/clock_ratios.tcl
 
-Both logs hold the reports of clock_paths.tcl (gr.tcl and routed.tcl, on one build). For each trunk
-stage (clk_trunk_*) the ratio is its routed delay over its estimate, from its input pin to its output
-(wire and cell), the mean of FF and SS; every other clock cell and net of the reports' capture and
-launch clocks (band tree, delay chain, branches, pads) shares one ratio, the routed sum over the
-estimated one, the mean of both corners.
+Both logs hold the 'stage' lines of clock_stages.tcl, one for each driver of a clock net, from a
+global-route session (gr.tcl) and a routed one (routed.tcl) of one build. For each clock cell, the
+ratio of its routed delay (clock input to output) over its estimate, and for each clock net, that of
+its wire delay into the cells that it clocks, each the mean of FF (early) and SS (late). A ratio is
+kept where the estimate is at least MIN_PS at both corners; every other clock cell and net shares one
+ratio, the routed sum over the estimated one of all stages, the mean of both corners.
 """
-import re
+import math
 import sys
 
-ORDER = [(tile, scene) for tile in range(8) for scene in ('fast', 'slow')]
-POINT = re.compile(r'\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)')
+MIN_PS = 2.0
 
 
-def reports(path):
-    found, current = [], None
+def stages(path):
+    found = {}
     for line in open(path):
-        if line.startswith('Startpoint'):
-            current = []
-            found.append(current)
-        if current is not None:
-            current.append(line.rstrip())
-    if len(found) != len(ORDER):
-        sys.exit(f'{path}: {len(found)} reports, expected {len(ORDER)}')
+        if not line.startswith('stage '):
+            continue
+        fields = line.split()
+        if len(fields) != 10:
+            sys.exit(f'{path}: unparsed line {line.strip()}')
+        name, master, pin = fields[1:4]
+        values = [float(v) for v in fields[4:]]
+        found[name] = (master, pin, values)
+    if not found:
+        sys.exit(f'{path}: no stage lines')
     return found
-
-
-def clock_sections(report):
-    """launch and capture clock points as {name: incr}"""
-    sections, current = [], None
-    for line in report:
-        if 'clock clk (rise edge)' in line:
-            current = {}
-            sections.append(current)
-            continue
-        if current is None:
-            continue
-        if any(word in line for word in ('input external delay', 'clock uncertainty', 'library')):
-            current = None
-            continue
-        if m := POINT.match(line):
-            current[m.group(3)] = float(m.group(1))
-    if len(sections) != 2:
-        sys.exit(f'a report with {len(sections)} clock sections')
-    return sections
 
 
 def main():
     gr_log, routed_log, run = sys.argv[1:4]
-    gr, routed = reports(gr_log), reports(routed_log)
-    trunk = {}
-    other = {'fast': [0.0, 0.0], 'slow': [0.0, 0.0]}
-    seen = set()
-    for (tile, scene), g, r in zip(ORDER, gr, routed):
-        for gs, rs in zip(clock_sections(g), clock_sections(r)):
-            for name, estimate in gs.items():
-                if name not in rs or name.startswith('u_tile') or (scene, name) in seen:
-                    continue
-                seen.add((scene, name))
-                if name.startswith('clk_trunk'):
-                    trunk.setdefault(name.split('/')[0], {})[scene] = rs[name] / estimate
-                else:
-                    other[scene][0] += estimate
-                    other[scene][1] += rs[name]
-    if not trunk:
-        sys.exit('no trunk stage in the reports')
-    default = sum(r / e for e, r in other.values()) / 2
+    gr, routed = stages(gr_log), stages(routed_log)
+    common = sorted(set(gr) & set(routed))
+    if len(common) < 0.95 * len(gr):
+        sys.exit(f'only {len(common)} of {len(gr)} clock cells in both logs')
+    cells, nets = {}, {}
+    totals = {'fast': [0.0, 0.0], 'slow': [0.0, 0.0]}
+    skipped = 0
+    for name in common:
+        g, r = gr[name][2], routed[name][2]
+        if any(math.isnan(v) for v in g + r):
+            skipped += 1
+            continue
+        cell, wire = [], []
+        for corner, offset in (('fast', 0), ('slow', 3)):
+            prev_g, in_g, out_g = g[offset:offset + 3]
+            prev_r, in_r, out_r = r[offset:offset + 3]
+            cell.append((out_g - in_g, out_r - in_r))
+            wire.append((in_g - prev_g, in_r - prev_r))
+            totals[corner][0] += out_g - prev_g
+            totals[corner][1] += out_r - prev_r
+        if all(e >= MIN_PS for e, _ in cell):
+            cells[name] = sum(m / e for e, m in cell) / 2
+        if all(e >= MIN_PS for e, _ in wire):
+            nets.setdefault(gr[name][1] + ' ' + name, sum(m / e for e, m in wire) / 2)
+    default = sum(m / e for e, m in totals.values()) / 2
     print('# Clock delay ratios, routed over estimated, for the global route of the top (flow/top/global_route.tcl).')
-    print(f'# Generated by runs/scripts/grt_clock/calibrate.py from the clock paths of run {run}: the global')
+    print(f'# Generated by runs/scripts/grt_clock/calibrate.py from the clock stages of run {run}: the global')
     print('# route on the fitted layer values (runs/scripts/grt_clock/gr.tcl) against the routed extraction')
-    print('# (routed.tcl). Trunk stages: input pin to output, the mean of FF and SS. Every other clock cell')
-    print('# and net: one ratio, the mean of both corners.')
-    for scene, (estimate, measured) in other.items():
-        print(f'#   other clock cells and nets at {scene}: {measured:.1f} ps routed for {estimate:.1f} estimated')
+    print('# (routed.tcl), each ratio the mean of FF (early) and SS (late).')
+    for corner, (estimate, measured) in totals.items():
+        print(f'#   all {len(common)} clock stages at {corner}: {measured:.1f} ps routed for {estimate:.1f} estimated')
+    print(f'#   {len(cells)} cells and {len(nets)} input wires with a ratio of their own, {skipped} stages without arrivals')
     print(f'set grt_clock_ratio {default:.3f}')
-    items = []
-    for name in sorted(trunk, key=lambda n: (n != 'clk_trunk_root', int(n.rsplit('_', 1)[1]) if n[-1].isdigit() else -1)):
-        ratios = trunk[name]
-        if set(ratios) != {'fast', 'slow'}:
-            sys.exit(f'{name}: ratios at {sorted(ratios)} only')
-        print(f'#   {name}: {ratios["fast"]:.3f} at FF, {ratios["slow"]:.3f} at SS')
-        items.append(f'{name} {(ratios["fast"] + ratios["slow"]) / 2:.3f}')
-    print('set grt_trunk_ratios {' + ' '.join(items) + '}')
+    print('# cell: its delay from clock input to output')
+    print('set grt_clock_cell_ratios {')
+    for name in sorted(cells):
+        print(f'  {{{name}}} {cells[name]:.3f}')
+    print('}')
+    print('# cell whose input wire (the clock net into it, from its driver) has a ratio of its own: pin, cell, ratio')
+    print('set grt_clock_wire_ratios {')
+    for key in sorted(nets, key=lambda k: k.split()[1]):
+        pin, name = key.split()
+        print(f'  {{{name}}} {pin} {nets[key]:.3f}')
+    print('}')
 
 
 if __name__ == '__main__':
