@@ -37,11 +37,13 @@ xcheck:
 # Every level from its sources to GDS, sign-off of each, then the project's own checks. The tile's
 # sign-off runs beside the top's build, which reads only the tile's views, and the own checks beside
 # the top's sign-off, each on cores of its own. Each part runs even when an earlier one fails, and
-# the target fails if any did. Stage wall times go to build/stage_times.txt.
+# the target fails if any did. The tile's views, one session a corner, run three at a time on 4 threads
+# each. Stage wall times go to build/stage_times.txt.
 TIMED := flow/timed.sh build/stage_times.txt
 signoff:
 	status=0; \
-	$(MAKE) -f flow/Makefile tile-gds tile-views TILE_CPUS=0-11 THREADS=12 || status=1; \
+	$(MAKE) -f flow/Makefile tile-gds TILE_CPUS=0-11 THREADS=12 || status=1; \
+	$(MAKE) -j3 -f flow/Makefile tile-views TILE_CPUS=0-11 THREADS=4 || status=1; \
 	$(MAKE) -k -j2 signoff-tile-beside top-build || status=1; \
 	$(MAKE) -k -j2 signoff-top-beside own-checks-beside || status=1; \
 	exit $$status

@@ -35,7 +35,8 @@ off. Figures in these views that rest on the abstract SRAM model
      - ``bdd_top.lef``
      - 
    * - top timing model
-     - ``bdd_top_slow.lib``, ``bdd_top_typical.lib``, ``bdd_top_fast.lib``
+     - ``bdd_top_slow.lib``, ``bdd_top_typical.lib``, ``bdd_top_fast.lib``;
+       ``bdd_top_slow_min.lib`` for early paths at SS
      - SS, TT, FF
    * - top netlist and parasitics
      - ``bdd_top.v``, ``bdd_top.spef``
@@ -47,7 +48,8 @@ off. Figures in these views that rest on the abstract SRAM model
      - ``bdd_tile.gds``, ``bdd_tile.lef``, ``bdd_tile.v``, ``bdd_tile.spef``
      - 
    * - tile timing model and constraints
-     - ``bdd_tile_CORNER.lib``, ``bdd_tile_MODE.sdc``
+     - ``bdd_tile_CORNER.lib`` (``slow``, ``slow_min``, ``typical``, ``fast``),
+       ``bdd_tile_MODE.sdc``
      - SS, TT, FF; ``func``, ``shift``
    * - pin orders
      - ``pins/``, copied from ``flow/pins/``
@@ -100,11 +102,22 @@ taken against the APB clock's period while its paths are bound by the
 flat timing does.
 
 The slow models take their clock-to-output arcs from the longest path inside
-the block, where setup binds. A hold check at SS on a path from a block
-output therefore reads the output late. Flat timing of the top found one
-such path 1.4 ps short of hold at SS that the models pass (run gl-eco-12), so
-hold at SS from the block's outputs must be checked with the netlist and
-parasitics.
+the block, where setup binds, so a hold check at SS on a path from a block
+output reads the output late: flat timing of the top found one such path 1.4
+ps short of hold at SS that the models passed (run gl-eco-12). Each level
+therefore also has a ``slow_min`` view, written in the same SS session: the
+same model, with every clock-to-output table set to the shortest path
+instead. Inside the tile the shortest paths at SS are 18 to 28 ps faster than
+the longest, mostly the same paths with the smaller input capacitances that
+the kit's cells give early paths: ``fec_valid`` reads 442.6 ps late and
+414.4 ps early through the same cells (run min-view-read). A user that times hold at SS reads it for early paths
+beside the slow view for late ones (in OpenSTA, ``read_liberty -corner SS
+-max bdd_tile_slow.lib`` and ``read_liberty -corner SS -min
+bdd_tile_slow_min.lib``; OpenSTA keeps the first library read for a corner's
+early paths, so the slow view must not be read for both first). The top's
+flow reads the tiles' views so (``flow/top/corners.tcl``). Sign-off reads one
+view a corner, the slow one at SS, so its hold at SS on paths from a tile's
+outputs reads them late; the project's flat timing check judges those paths.
 
 Pin limits
 ----------

@@ -886,7 +886,7 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
    * - grt-trunk-derate
      - top, global route of top-rebuild-5 with the trunk's cells and nets derated 1.23 times (3 threads, not routed)
      - 2f26b6d
-     - tile 6's clock pin 14.9 ps past routed; 979 hold endpoints found, repair stopped after 4 buffers on mac_rpt_ready's paths; setup -2.4 ps, hold +0.6 ps
+     - tile 6's clock pin 14.9 ps past routed; 979 hold endpoints found and about 1,215 hold buffers put in (the repair's own table printed 4 and 3), the 13 ps margin unmet on mac_rpt_ready's paths; setup -2.4 ps, hold +0.6 ps
      - 
      - -2.4
      - 
@@ -953,6 +953,61 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - both levels, the hand-off views of top-eco-12 read back by their consumers (3 threads)
      - eb4619f
      - 29 of 33 items pass; FAIL: hold at SS -1.4 ps (flat), setup at SS 3.2 and 3.9 ps off flat timing and sign-off against tolerances of 3.0 and 3.4 ps; the planted faults refused
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - trunk-calibration
+     - top, clock paths into each tile on top-rebuild-5's global route and routed extraction (4 threads)
+     - d84d0b7
+     - tile clock pins 6.6 ps late to 38.5 ps early at FF on the estimate; trunk stages 0.82 to 1.41 times their estimate routed; the band's other clocks 0.955 (FF) and 0.961 (SS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - min-view-read
+     - tile slow view with its slow_min twin, read in OpenSTA three ways on top-eco-12's database (4 threads)
+     - d84d0b7
+     - slow view byte-identical; shortest paths 17.8 to 28.2 ps under the longest; hit_data[15] hold at SS +22.40 ps on the slow view, +0.18 ps with slow_min read for early paths (flat -1.4 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-signoff-7
+     - tile, whole sign-off on the tile views with slow_min, beside the top's build (3 threads)
+     - d84d0b7
+     - SIGNOFF PASS (27 checks); 37 minutes
+     - 30,220
+     - +14.2 (func SS)
+     - 0
+     - +3.6 (FF)
+     - 
+     - pass
+     - 4,482.6
+   * - top-rebuild-6a
+     - top from synthesis on the new tile views, global route with the trunk calibrated stage by stage and one ratio for the other clocks (12 threads)
+     - d84d0b7
+     - trunk stage 5,737 hold buffers; global route hold +11.3 ps, setup -56.5 ps on mac_rpt_ready into the report collector (its leaves 19 ps late on the estimate); stopped at the start of the detailed route
+     - 26,735
+     - -56.5 (global route)
+     - -782.6
+     - +11.3 (global route)
+     - 0
+     - 
+     - 
+   * - clock-calibration
+     - top, every clock cell's stage on top-rebuild-5's global route and routed extraction (6 threads each)
+     - 2ffd599
+     - 612 stages: 0.897 (FF) and 0.917 (SS) routed over estimated; cells 0.86 to 1.09, wires into them 0.48 to 1.93; flow/top/clock_ratios.tcl generated
      - 
      - 
      - 

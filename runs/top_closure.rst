@@ -793,20 +793,31 @@ its routed stage delays to their estimates (``set_timing_derate`` on those
 cells and nets, on top of the 5% OCV). Tile 6's clock pin then read 336.1 ps at
 FF, 14.9 ps past the routed figure, since the routed stages spread from 25.7
 to 45.8 ps where the estimate gives each about 29. The repair found 979 hold
-endpoints under its margin, against 498, the equalizer inputs among them, but
-stopped after 4 buffers::
+endpoints under its margin, against 498, the equalizer inputs among them::
 
     [INFO RSZ-0046] Found 979 endpoints with hold violations.
         final |       0 |       4 |            0 |    +0.1% | -15.522 | -120.271 | u_report_collector.out_data[4]$_SDFFE_PN0P_/D
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    ...
+    stage 5_1_grt
+    worst setup -2.4 ps, tns -2.4 ps
+    worst hold 0.6 ps, tns 0.0 ps
+    instances 26971, cell area 4013.7 um2, clock buffers 462
 
-The worst endpoint lies on ``mac_rpt_ready``'s paths, whose setup leaves no
-room for a hold buffer. The repair ended there after a handful of buffers, as
-it had in the build itself (8 buffers), while in run grt-calibrated, where
-those paths still had setup to spare, it went on to 571. So two things keep
-the global route's hold repair from covering the routed top: the trunk's
-estimate, and the report collector's paths, which end the repair early
-because their setup and hold windows nearly touch. Neither is fixed yet.
+An earlier reading of this log took the repair's own count, 4 buffers (and 3
+in its second call, with the scan ports free), for what it did, and so
+concluded that the report collector's paths had ended the repair early.
+The database says otherwise: it holds 6,906 ``hold*`` buffers against
+5,691 after the tree, so this stage put in about 1,215 (top-rebuild-5's own
+global route put in 383 where its log reads 8 and 8). The repair ran over
+the whole design and ended at hold +0.6 ps. Only ``mac_rpt_ready``'s paths
+into the report collector stayed under the 13 ps margin, since their setup
+leaves no room for it (RSZ-0064). What kept the build's global route from
+repairing the equalizer inputs was the trunk's estimate alone. The trial
+over-derated the trunk, though: a single ratio of 1.23 puts some tiles'
+clock pins well past their routed arrival, and a late tile clock reads hold
+on the tiles' outputs too well.
 
 
 ECO and sign-off of the rebuild (runs top-eco-12 and top-signoff-12)
@@ -902,3 +913,135 @@ its last build, not timed in a record) and the top's sign-off, ``make
 signoff`` would take about 5 hours 35 minutes, over the five-hour goal. It was
 not run from an empty build folder. Without the ECO's route it would take
 about 4 hours 15 minutes.
+
+
+The clocks at the global route, and hold at SS from the tiles' outputs (runs trunk-calibration, top-rebuild-6a, clock-calibration, min-view-read)
+=================================================================================================================================================
+
+Run trunk-calibration (commit d84d0b7) timed the clock paths into every
+tile's ``eq_valid`` twice on top-rebuild-5's database: on its global route
+with the fitted layer values, and on its routed extraction
+(``runs/scripts/grt_clock/gr.tcl``, ``routed.tcl``, ``clock_paths.tcl``).
+The tiles' clock pins, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - FF, global route
+     - FF, routed
+     - SS, global route
+     - SS, routed
+   * - 0
+     - 264.4
+     - 257.8
+     - 1,339.8
+     - 1,327.9
+   * - 2
+     - 277.2
+     - 279.7
+     - 1,346.5
+     - 1,344.8
+   * - 4
+     - 282.4
+     - 296.3
+     - 1,341.9
+     - 1,353.5
+   * - 6
+     - 282.7
+     - 321.2
+     - 1,329.9
+     - 1,367.3
+   * - 7
+     - 282.9
+     - 319.1
+     - 1,321.8
+     - 1,357.4
+
+The error grows along the trunk, and not evenly: stage by stage the routed
+delay is 0.82 to 1.41 times the estimate, the same at both corners within
+0.09 (``clk_trunk_2``, ``_5`` and ``_6`` 1.31 to 1.41, ``clk_trunk_1`` and
+``_7`` 0.82 to 0.90). Every other clock cell and net on these paths (the
+band's tree, the delay chain, the branches and their pads) reads 0.955 at FF
+and 0.961 at SS routed over estimated, which is why the band's budget
+reference reads 18.6 ps late at FF. A single ratio for the trunk, as in
+grt-trunk-derate, cannot fit both tile 0 and tile 6.
+
+A first calibration (commit d84d0b7) derated each trunk stage by its own
+ratio and every other clock cell and net by 0.958. Run top-rebuild-6a built
+the top again on it from synthesis (see below for the tile's new views): its
+trunk stage put in 5,737 hold buffers, and its global route ended with hold
++11.3 ps but setup -56.5 ps, on ``mac_rpt_ready`` into the report collector's
+``out_data[10]``::
+
+    [INFO RSZ-0046] Found 724 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -23.788 | -1119.826 | u_grant_demux.held_valid$_SDFF_PN0_/D
+    final |       0 |       0 |            0 |    +0.1% |   6.902 |   0.000 | u_report_collector.out_data[8]$_SDFFE_PN0P_/D
+    stage 5_1_grt
+    worst setup -56.5 ps, tns -782.6 ps
+    worst hold 11.3 ps, tns 0.0 ps
+
+The path held 194 ps of hold buffers at SS. Those paths' windows nearly
+touch: 510 ps of the period go to the input delay, and their launch, an input
+delay on the band's budget reference, gets no clock reconvergence credit for
+the delay chain that it shares with the capture. Their capture clock, the
+report collector's leaf buffers, read 66.8 ps at FF on the estimate
+(``clkbuf_leaf_32_clk_regs``) against 49.0 ps routed in top-rebuild-5, and
+the one ratio left it there, so the hold repair saw these paths about 19 ps
+short of what routing gives them and pushed them past their setup. The run
+was stopped at the start of its detailed route.
+
+Run clock-calibration (commit 2ffd599) timed every one of the 612 clock
+cells on both of top-rebuild-5's databases (``clock_stages.tcl``, run
+from ``gr.tcl`` and ``routed.tcl``): the early and late arrival at each
+cell's clock input, at its output, and at the output that drives its input.
+All clock stages together read 11,061.7 ps routed for 12,333.5 ps estimated
+at FF (0.897) and 20,391.6 for 22,244.6 at SS (0.917). The cells' own delays
+read 0.86 to 1.09 of the estimate (the report collector's leaf buffers 0.86
+to 0.88, the trunk's buffers 0.91 to 1.09), and the wires into them 0.48 to
+1.93 (the trunk's 84 um stages on M7 the slowest). So the trunk's error is in
+its wires, and the collector's in its leaves' loads.
+``runs/scripts/grt_clock/calibrate.py`` now writes
+``flow/top/clock_ratios.tcl`` from those logs: a ratio for each of the 611
+cells and for each clock net whose wire delay is 2 ps or more at both
+corners (63 nets), each the mean of FF and SS, and 0.907 for the rest. The
+global route derates every clock cell and net by its ratio on top of the
+constraints' 5% OCV, for its own repairs alone (``derate_clock_network`` in
+``flow/top/repair.tcl``). Every calibrated cell is in the rebuilt top, whose
+band tree and trunk keep their names. The ECO and sign-off read the routed
+extraction and no such derate.
+
+Run min-view-read (commit d84d0b7) wrote the tile's slow views again with a
+``slow_min`` twin (``flow/views.tcl``): the same model, with every
+clock-to-output table set to the shortest path. The slow view came out
+byte-identical. The shortest paths read 17.8 to 28.2 ps earlier than the
+longest. They are mostly the same paths: the kit's cells give early paths
+their smaller input capacitance (``fec_valid``: 442.6 ps late and 414.4 ps
+early through the same cells, the tile's clock pin 10.40 against 9.34 fF).
+On top-eco-12's database, hold at SS on ``u_tile1``'s ``hit_data[15]`` into
+``g_port[1].u_return``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile views read at SS
+     - ``u_tile1/hit_data[15]``
+     - Hold slack
+   * - slow view for both
+     - 406.38 ps
+     - +22.40 ps
+   * - slow view, then ``slow_min`` with ``-min``
+     - 406.38 ps
+     - +22.40 ps
+   * - slow view with ``-max``, ``slow_min`` with ``-min``
+     - 384.16 ps
+     - +0.18 ps
+   * - flat timing (gl-eco-12)
+     - 
+     - -1.4 ps
+
+OpenSTA keeps the first library read for a corner's early paths, so a twin
+read after the slow view changes nothing. The top's stages that time hold
+now read the tiles so (``read_top_corners`` in ``flow/top/corners.tcl``), as
+do the top's own views, which get a ``slow_min`` twin of their own. The last
+1.6 ps to flat timing is the models' agreement at that pin.

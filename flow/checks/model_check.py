@@ -11,7 +11,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from common import Check, describe, main_guard, run_tool, session_faults
 
 # corner: kit corner, path delay and the check that it judges
-CORNERS = {"slow": ("WC", "max", "setup"), "fast": ("BC", "min", "hold")}
+# slow_min: hold at SS, on the models' slow_min views, whose clock-to-output arcs carry the shortest path
+CORNERS = {"slow": ("WC", "max", "setup"), "slow_min": ("WC", "min", "holdSS"), "fast": ("BC", "min", "hold")}
 VIEWS = {"tile": "tile_model", "top": "top_model"}
 
 TILE_GROUPS = {
@@ -42,13 +43,13 @@ parser.add_argument("--tile-netlist", required=True)
 parser.add_argument("--tile-spef", required=True)
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--macro-liberty", nargs="+", required=True)
-parser.add_argument("--tile-liberty", required=True, help="{corner} stands for slow or fast")
-parser.add_argument("--top-liberty", required=True, help="{corner} stands for slow or fast")
+parser.add_argument("--tile-liberty", required=True, help="{corner} stands for slow, slow_min or fast")
+parser.add_argument("--top-liberty", required=True, help="{corner} stands for slow, slow_min or fast")
 parser.add_argument("--tile-rtl", required=True)
 parser.add_argument("--top-rtl", required=True)
 parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"])
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
+parser.add_argument("--corners", nargs="+", default=["slow", "slow_min", "fast"], choices=sorted(CORNERS))
 parser.add_argument("--tiles", type=int, default=8)
 parser.add_argument("--margin", type=float, default=5.0, help="ps that a model may read above flat timing")
 parser.add_argument("--threads", type=int, default=2)
