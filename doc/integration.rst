@@ -93,9 +93,10 @@ and case analysis on it in ``func`` disables those arcs.
 
 The project's model check (``make model-check``) compares timing on the
 models with flat timing of the same endpoints, for each pin group of the tile
-and of the top, in both modes, setup at SS and hold at FF. On the final
-database (run gl-eco-12) every group of both levels' models reads within 2.0
-ps of flat timing, or pessimistic. The top's models read the equalizer
+and of the top, in both modes, setup at SS, hold at SS on the ``slow_min``
+views and hold at FF. On the final database (run gl-rebuild-7) every timed
+group of both levels' models reads within 2.0 ps of flat timing, or
+pessimistic. The top's models read the equalizer
 inputs' setup 1.0 ps above flat timing. The setup checks of ``presetn`` are
 taken against the APB clock's period while its paths are bound by the
 ``clk``-period maximum delay, so the models ask for it 8.3 ns earlier than
@@ -104,7 +105,8 @@ flat timing does.
 The slow models take their clock-to-output arcs from the longest path inside
 the block, where setup binds, so a hold check at SS on a path from a block
 output reads the output late: flat timing of the top found one such path 1.4
-ps short of hold at SS that the models passed (run gl-eco-12). Each level
+ps short of hold at SS that the models passed (run gl-eco-12), in a build
+whose flow read only the slow views. Each level
 therefore also has a ``slow_min`` view, written in the same SS session: the
 same model, with every clock-to-output table set to the shortest path
 instead. Inside the tile the shortest paths at SS are 18 to 28 ps faster than
@@ -117,7 +119,8 @@ bdd_tile_slow_min.lib``; OpenSTA keeps the first library read for a corner's
 early paths, so the slow view must not be read for both first). The top's
 flow reads the tiles' views so (``flow/top/corners.tcl``). Sign-off reads one
 view a corner, the slow one at SS, so its hold at SS on paths from a tile's
-outputs reads them late; the project's flat timing check judges those paths.
+outputs reads them late; the project's flat timing check judges those paths
+(+18.4 ps at the worst tile output, run gl-rebuild-7).
 
 Pin limits
 ----------
@@ -224,7 +227,7 @@ A test is run as follows:
    the shifted values are left in every register.
 
 The chain lengths and inversions are those of the routed netlists (own check
-``scan-shift``, run gl-eco-12), which shifted a pattern through every chain.
+``scan-shift``, run gl-rebuild-7), which shifted a pattern through every chain.
 No chain ends on the first stage of a synchronizer.
 
 Power
@@ -232,7 +235,7 @@ Power
 
 Standard-cell power of the routed block at TT and 0.7 V, from gate-level
 simulation of the block's own bench with the routed netlists and their
-extraction (own check ``power-shares``, run gl-eco-12):
+extraction (own check ``power-shares``, run gl-rebuild-7):
 
 .. list-table::
    :header-rows: 1
@@ -242,22 +245,22 @@ extraction (own check ``power-shares``, run gl-eco-12):
      - Clock share (mW)
      - Share of peak
    * - peak (``test=peak``)
-     - 157.67
+     - 157.63
      - 29.95
      - 100%
    * - partial (``test=partial``)
-     - 44.91
-     - 13.24
-     - 28.48%
+     - 44.92
+     - 13.23
+     - 28.49%
    * - idle (``test=idle``)
-     - 8.77
-     - 6.03
+     - 8.76
+     - 6.02
      - 5.56%
 
 The grant SRAMs are counted at 5 mW each (40 mW for eight, *estimate*), as the
 specification gives, since the PDK's SRAM model is abstract. Its own Liberty
 power (23.90 mW for eight) is left out of the figures above. At the peak load
-the block draws about 197.7 mW with the SRAMs.
+the block draws about 197.6 mW with the SRAMs.
 
 Obligations of the equalizers and FEC decoders
 ==============================================
@@ -388,10 +391,10 @@ bump array must be aligned to these positions, and a different origin has to
 be given before the block's grid is built. The block's static drop is held to
 2.4% at the peak workload's power (3% at 1.25 times that power), shared
 between its two levels, and counts from the bumps, so the drop above the
-bumps is the chip's. The block draws 197.7 mW at the peak load, eight SRAMs
-at 5 mW included (run gl-eco-12), or about 9.4 mA per bump at 0.7 V. Sign-off
-read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times that power
-(run top-signoff-12).
+bumps is the chip's. The block draws 197.6 mW at the peak load, eight SRAMs
+at 5 mW included (run gl-rebuild-7), or about 9.4 mA per bump at 0.7 V.
+Sign-off read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times
+that power (run top-signoff-13).
 
 Known limitations
 =================
@@ -400,15 +403,21 @@ Known limitations
   and obstructions only, so its cells are empty in the GDS, and its power is
   the specification's 5 mW estimate. A real macro of the same size and pin
   edge must replace it, and the timing of its pins must be checked again.
-* Flat timing of the block misses hold at SS by 1.4 ps on one path from tile
-  1's ``hit_data[15]`` into the top's report path (run gl-eco-12), which the
-  models pass. The block is not signed off on flat timing.
+* Sign-off does not judge flat timing; the project's own flat timing check
+  does, and passes (setup +7.6 ps and hold +10.7 ps at SS, hold +3.6 ps at
+  FF, run gl-rebuild-7).
 * The models take the setup checks of ``presetn`` against the APB clock's
   period, while its paths are bound by a maximum delay of one ``clk``
   period, so they ask for it 8.3 ns earlier than flat timing does. This is
   pessimistic.
-* The hold slack at FF is a few picoseconds (+3.4 ps in sign-off, run
-  top-signoff-12), on paths in and into the report collector.
+* The hold slack at FF is a few picoseconds (+3.7 ps in sign-off, run
+  top-signoff-13), on the equalizer inputs of tile 7, and +0.5 ps when the
+  top's views are timed with their own constraints, whose budget reference
+  register clocks 2.8 ps earlier at FF than the registers' mean (run
+  views-check-13). The equalizer's output register should not be clocked
+  earlier than the port budget's reference.
+* The setup slack at SS is +3.3 ps in sign-off (run top-signoff-13), on
+  ``mac_rpt_ready`` into the report collector.
   The MAC's output register should not be clocked earlier than the port
   budget's reference.
 * The kit has no antenna rules, so no antenna check was made.

@@ -1015,6 +1015,94 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - make-signoff-1
+     - both levels, ``make signoff`` from an empty build folder (threads pinned by the Makefile; a CI trial on the 3 cores that the tile's flow leaves free, and later probes, the views check and the pictures on cores that the run left free)
+     - 6a96b75
+     - both levels SIGNOFF PASS, every own check and its planted fault PASS; exit 0 after 3 hours 19 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-rebuild-7
+     - tile from synthesis to its views (12 threads, views 3 x 4)
+     - 6a96b75
+     - as tile-signoff-7; 27 minutes to its views
+     - 30,220
+     - +14.2 (flow)
+     - 0
+     - +3.0 (flow, FF)
+     - 0
+     - 0 violations
+     - 
+   * - tile-signoff-8
+     - tile, whole sign-off beside the top's build (3 threads)
+     - 6a96b75
+     - SIGNOFF PASS (27 checks), die-area goal met; IR drop 0.15% VDD, 0.12% VSS; 27 minutes
+     - 30,220
+     - +14.2 (func SS)
+     - 0
+     - +3.6 (FF)
+     - 
+     - pass
+     - 4,482.6
+   * - top-rebuild-7
+     - top from synthesis through its detailed route, ECO, swaps and views (12 threads)
+     - 6a96b75
+     - trunk 5,737 hold buffers; global route hold +12.7, setup -24.7; detailed route 44 minutes, 0 violations; routed hold -8.9 ps on tiles 6 and 7's equalizer inputs; ECO 176 threshold swaps and 129 hold buffers, incremental route of 1,113 nets in 30 minutes, 0 violations; swaps 113 cells, setup +1.6; 1 hour 40 minutes from synthesis to views
+     - 26,250
+     - +1.6 (flow)
+     - 0
+     - +3.2 (flow, FF)
+     - 0
+     - 0 violations
+     - 3,961.2
+   * - grt-routed-7
+     - top, equalizer paths into tiles 0, 3, 6 and 7 at FF on top-rebuild-7's global route (with its clock derates) and routed extraction (2 and 1 threads)
+     - 6a96b75
+     - tile clock pins routed later than the calibrated estimate by 1.9 (tile 0), 3.0 (tile 3), 18.9 (tile 6) and 19.5 ps (tile 7); the budget reference within 0.9 ps; trunk stages past tile 2 3 to 6 ps slower each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-signoff-13
+     - top, whole sign-off of top-rebuild-7 beside the own checks (9 threads)
+     - 6a96b75
+     - SIGNOFF PASS (30 checks), die-area goal met; IR drop 1.07% VDD, 1.26% VSS; 26 minutes
+     - 26,250
+     - +3.3 (func SS)
+     - 0
+     - +3.7 (FF); +8.4 (TT); +11.9 (SS)
+     - 
+     - pass
+     - 3,971
+   * - gl-rebuild-7
+     - both levels, own checks on top-rebuild-7's database beside the top's sign-off (3 threads each)
+     - 6a96b75
+     - model check PASS (62 groups within 5 ps at SS setup, SS hold and FF hold, worst +2.0 ps); flat timing PASS (setup +7.6 ps, hold +10.7 ps at SS, +3.6 ps at FF); SLVT share 0.55% and layout summary PASS; scan shift PASS at both levels; power shares PASS (idle 5.56%, partial 28.49% of peak); SRAM enable rate PASS (0.382%); every planted fault refused; 71 minutes
+     - 268,234
+     - +7.6 (flat)
+     - 0
+     - +3.6 (flat, FF); +10.7 (flat, SS)
+     - 
+     - 
+     - 
+   * - views-check-13
+     - both levels, the hand-off views of top-rebuild-7 read back by their consumers (8 threads)
+     - 6a96b75
+     - 37 of 37 items pass; the planted faults refused; the top's views with their own constraints read hold +0.5 ps at FF (sign-off +3.7 ps), their reference register 2.8 ps before the registers' mean
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -1028,13 +1116,13 @@ Records:
 * ``top_signoff.rst``: the whole sign-off runs of the routed top, and the own checks on them
 * ``top_eco.rst``: the top's ECO stage: why each miss arose, what the stage does, and its runs
 * ``top_rebuild.rst``: both levels built again with the clock gates, the top flow's changes for it, its ECO and sign-off
-* ``top_closure.rst``: the timing models against flat timing, the views' pin limits, the cause of DRT-1231, the top rebuilt with its repairs ahead of the only detailed route, the global route's clock estimates, and the ECO that repaired hold on the routed extraction
+* ``top_closure.rst``: the timing models against flat timing, the views' pin limits, the cause of DRT-1231, the top rebuilt with its repairs ahead of the only detailed route, the global route's clock estimates, the ECO that repaired hold on the routed extraction, and both levels rebuilt by ``make signoff`` from an empty build folder
 * ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
 * ``scripts/``: the model probe, the DRT-1231 study, the clock probes and the layer RC fit (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
 
 Pictures, drawn by ``make pictures`` (``flow/pictures/``) from the tile of run
-tile-signoff-6 and the top of run top-eco-12, with sign-off's IR solutions of
-runs tile-signoff-6 and top-signoff-12:
+tile-rebuild-7 and the top of run top-rebuild-7, with sign-off's IR solutions
+of runs tile-signoff-8 and top-signoff-13:
 
 .. list-table::
    :header-rows: 1

@@ -19,16 +19,16 @@ bdd_top,bench_latency_cycles,11
 bdd_top,bench_symbols_per_cycle,24
 bdd_top,bench_window_end_ns,4313.9
 bdd_top,bench_window_start_ns,1356
-bdd_top,cell_area_um2,3997.08
+bdd_top,cell_area_um2,3970.98
 bdd_top,core_area_um2,94244.3
 bdd_top,die_area_um2,96206.7
 bdd_top,excepted_endpoints,514
 bdd_top,exceptions,9
-bdd_top,hold_slack_ns,0.003414
+bdd_top,hold_slack_ns,0.003696
 bdd_top,max_delays_ns,10.9412
 bdd_top,period_ns,0.9412
-bdd_top,power_mw,220.895
-bdd_top,setup_slack_ns,0.00504
+bdd_top,power_mw,220.856
+bdd_top,setup_slack_ns,0.003252
 bdd_top,synth_cells,14403
 bdd_top,timed_endpoints,23627
-bdd_top,wire_length_um,456691
+bdd_top,wire_length_um,456100
