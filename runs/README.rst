@@ -1103,6 +1103,17 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - release-bars-1
+     - both levels, ``signoff run --release`` on make-signoff-1's build with ``signoff/pending`` empty (tile 4 threads, top 8, beside a CI trial on 3)
+     - 569dd46
+     - tile SIGNOFF PASS (28 checks, 22 minutes); top SIGNOFF PASS (31 checks, 34 minutes); mutant survivors 5 in the tile and 3 in the top, within the bars
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - 
 
 Records:
 
