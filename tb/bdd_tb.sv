@@ -47,6 +47,7 @@ module bdd_tb;
   localparam logic [3:0] APB_READ_DROPS = 4'd3;
   localparam logic [3:0] APB_WRITE_CORE_RESET = 4'd4;
   localparam logic [3:0] APB_WRITE_APB_RESET = 4'd5;
+  localparam logic [3:0] APB_READ_CORE_RESET = 4'd6;
   localparam logic [3:0] ERR_LOW = 4'd0;
   localparam logic [3:0] ERR_HIGH = 4'd1;
   localparam logic [3:0] ERR_ANY = 4'd2;
@@ -837,6 +838,18 @@ module bdd_tb;
       fork
         begin
           repeat (delay) @(negedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          #(RESET_LOW_NS);
+          rst_n = 1'b1;
+        end
+      join_none
+    end
+    // a read steps its core reset by half a clk period
+    if (op == APB_READ_CORE_RESET) begin
+      fork
+        begin
+          repeat (delay) @(clk);
           #(period_ns * 0.3);
           rst_n = 1'b0;
           #(RESET_LOW_NS);

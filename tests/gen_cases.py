@@ -54,6 +54,7 @@ CTRL_REPORT_SYNC = 13
 CTRL_DELIVERED_MARK = 14
 CTRL_DELIVERED_MIN = 15
 APB_WRITE, APB_READ, APB_READ_DROPS, APB_WRITE_CORE_RESET, APB_WRITE_APB_RESET = 1, 2, 3, 4, 5
+APB_READ_CORE_RESET = 6
 ERR_LOW, ERR_HIGH, ERR_ANY = 0, 1, 2
 DATA_EXACT, DATA_EITHER, DATA_NONE = 0, 1, 2
 START_CYCLE, START_APB_RISE, START_CORE_RISE, START_AFTER = 0, 1, 2, 3
@@ -319,8 +320,9 @@ class Case:
                model=True):
         start_high = max(cycle, self.apb_free) + APB_ALIGN
         end_high = start_high + APB_ACCESS
-        if op in (APB_WRITE_CORE_RESET, APB_WRITE_APB_RESET):
-            end_high += delay * (1 if op == APB_WRITE_CORE_RESET else PCLK_CYCLES) + 120
+        if op in (APB_WRITE_CORE_RESET, APB_READ_CORE_RESET, APB_WRITE_APB_RESET):
+            step = {APB_WRITE_CORE_RESET: 1, APB_READ_CORE_RESET: 0.5, APB_WRITE_APB_RESET: PCLK_CYCLES}[op]
+            end_high += delay * step + 120
         self.apb_free = int(end_high) + 1
         self.accesses.append(dict(op=op, cycle=cycle, low=cycle, high=int(end_high), addr=addr, data=data,
                                   err=err, mode=mode, start=start, delay=delay, alt=alt, model=model))
@@ -1311,6 +1313,45 @@ def case_config():
                     w[port.port] += 1
         cycle = case.write(max(port.cycle(0, w[port.port]) for port in ports), profile_addr(1, register),
                            before.registers()[register])
+
+    # WINDOW writes while the window ahead is open, each moving the next window's open word from inside
+    # that window to past its last word. In the second round a late descriptor waits between the two.
+    ahead = Profile(PATTERNS[4], preamble=40, guard=180)
+    behind = Profile(PATTERNS[5], preamble=157, guard=10)
+    cycle = case.configure(case.apb_free, 0, ahead)
+    cycle = case.configure(cycle, 3, behind)
+    moves = [(replace(behind, preamble=58, guard=163), False), (replace(behind, preamble=24, guard=40), True)]
+    for moved, with_late in moves:
+        starts = {}
+        for port in ports:
+            start = w[port.port] + ahead.preamble
+            while port.open_cycle(0, start, ahead) < cycle + 300:
+                start += 1
+            starts[port.port] = start
+        write = max(port.open_cycle(0, starts[port.port], ahead) for port in ports) + 20
+        for port in ports:
+            case.label = f"window write to P = {moved.preamble}"
+            start = starts[port.port]
+            last_word = start + ahead.guard
+            grant = port.open_cycle(0, start, ahead) - 200
+            port.hit(grant, 0, start, 20, 0, ahead)
+            gap = case.rng.randint(0, 3)
+            if with_late:
+                late = last_word - case.rng.randint(0, 3)
+                port.grant(grant, 0, late, 10, 0)
+                case.plan(port.port, RESULT_LATE, 0, late, 0)
+                gap += 8
+            following = last_word + 1 + gap + moved.preamble
+            if following - behind.preamble > last_word:
+                raise SystemExit(f"{case.name}: port {port.port} opens on time without the WINDOW write")
+            port.hit(grant, 0, following, 10, 3, moved)
+            w[port.port] = following + moved.guard + 20
+        high = case.write(write, profile_addr(3, 4), moved.registers()[4])
+        if min(port.cycle(0, starts[port.port] + ahead.guard) for port in ports) < high + 8:
+            raise SystemExit(f"{case.name}: the window ahead closes before the write at {write} ends")
+        behind = moved
+        cycle = max(port.cycle(0, w[port.port]) for port in ports)
+    case.label = ""
     last = max(port.cycle(0, w[port.port] + 40) for port in ports)
     done = read_stats(case, last, range(PORTS), [HITS, MISSES])
     case.finish(done + 20)
@@ -1449,6 +1490,36 @@ def case_timing():
     grant_cycle = second + 10
     t_end = traffic(moved, 1, 60, 6, grant_cycle)
     last = max(port.cycle(1, t_end + 20) for port in moved)
+
+    # markers far off the count, each one or two words before a waiting descriptor's open word. With the
+    # next frame number the descriptor is late, with the same one it opens on its word of the new count,
+    # and a burst on the old open word must not be forwarded.
+    cycle = max(last, second + 1000)
+    frame = 1
+    for later, shift in ((True, 0), (False, 0), (True, 1), (False, 1)):
+        number = (frame + 1) % 4 if later else frame
+        marked = [case.first_word_at(port.port, cycle + MARKER_TO_WORD) for port in moved]
+        renamed = [Port(case, port.port, marked[port.port], frame=number) for port in moved]
+        grant = cycle - 400
+        close = cycle
+        for port, new_port in zip(moved, renamed):
+            case.label = f"re-origin to frame {number}"
+            open_word = marked[port.port] - port.origin + 1 + (port.port + shift) % 2
+            start = open_word + profile.preamble
+            case.burst(port.port, port.absolute(frame, open_word), port.absolute(frame, start),
+                       case.rng.randrange(LANES), 10, profile.pattern, flag=False)
+            if later:
+                port.grant(grant, frame, start, 10, 0)
+                case.plan(port.port, RESULT_LATE, frame, start, 0)
+            else:
+                new_port.hit(grant, frame, start, 10, 0, profile)
+                close = max(close, new_port.cycle(frame, start + profile.guard))
+        case.marker(cycle, number)
+        frame = number
+        moved = renamed
+        cycle = max(cycle + 1000, close + 500)
+    case.label = ""
+    last = cycle
     done = read_stats(case, last + 40, range(PORTS), [SLIPS])
     done = read_stats(case, done, [0, 5], [HITS, MISSES])
     case.finish(done + 20)
@@ -1471,6 +1542,12 @@ def case_frames():
     markers = [first, ports[0].cycle(1, -1) - MARKER_TO_WORD, ports[0].cycle(2, 1) - MARKER_TO_WORD]
     case.marker(markers[1], 1)
     case.marker(markers[2], 2)
+
+    # windows on words 0 to 3 of the first frame, granted before the first marker
+    case.label = "first frame"
+    for port in ports:
+        port.hit(250, 0, port.port % 4 + profile.preamble, 5, 0, profile)
+    case.label = ""
 
     # window opening in the previous frame (S < P), and a grant at word 0
     ports[0].hit(300, 1, 10, 30, 0, profile)
@@ -1603,7 +1680,7 @@ def case_ring():
 
 
 def case_resets():
-    case = Case("resets", 9, 90000)
+    case = Case("resets", 9, 140000)
     profile = BASE
     ready = case.prologue({0: profile})
     marker = ready - MARKER_TO_WORD + 40
@@ -1653,6 +1730,15 @@ def case_resets():
         case.sweep_resets.append(case.apb_free)
         cycle = case.read(case.apb_free + 60, CONTROL_ADDR, err=ERR_LOW, mode=DATA_EXACT, data=0xFF,
                           model=False)
+
+    # a core reset at each clk edge of an ID read, from its setup phase to past its completion. The read
+    # ends in apb_slverr or returns ID, and the CONTROL read after it must not take the cut read's response.
+    for delay in range(0, 128):
+        case.access(APB_READ_CORE_RESET, cycle, ID_ADDR, 0x42444401, err=ERR_ANY, mode=DATA_EXACT, delay=delay,
+                    model=False)
+        case.sweep_resets.append(case.apb_free)
+        cycle = case.read(case.apb_free, CONTROL_ADDR, err=ERR_LOW, mode=DATA_EXACT, data=0xFF, model=False)
+
     # presetn in each cycle of an apb write, then an access as presetn rises
     for delay in range(0, 10):
         case.access(APB_WRITE_APB_RESET, cycle, CONTROL_ADDR, 0x5A, err=ERR_ANY, delay=delay, model=False)

@@ -244,6 +244,42 @@ def test_no_window_before_first_marker():
     assert reports(outputs) == [hit(1, 20, 3, 224, 0, True, True, True)]
 
 
+@pytest.mark.parametrize("open_word", [0, 1, 2, 3])
+def test_window_on_first_words_after_marker(open_word):
+    # the grant waits from cycle 5 for the marker in cycle 40, whose word 0 is in cycle 102
+    stream = Stream()
+    stream.delimiter(24 * (102 + open_word + 8) + 6)
+    tile = configured_tile()
+    events = {5: {"grant": encode_grant(open_word + 8, 1, 0, 1)}, 40: MARKER}
+    outputs, _ = run_tile(tile, stream, 140, events)
+    assert reports(outputs) == [hit(1, open_word + 8, 6, 224, 0, True, True, True)]
+
+
+@pytest.mark.parametrize("with_late", [False, True])
+def test_window_write_behind_open_window(with_late):
+    # the window of S = 20 is open on words 12 to 24 when the write moves the next open word from
+    # inside it to word 28, or to word 33 behind a late descriptor
+    start = 45 if with_late else 40
+    stream = Stream()
+    stream.delimiter(24 * (START + 20) + 3)
+    stream.delimiter(24 * (START + start) + 11)
+    tile = configured_tile()
+    for address, data in profile_writes(profile=2, preamble=30, guard=4):
+        tile.cfg_write(address, data)
+    grants = {0: encode_grant(20, 1, 0, 1)}
+    if with_late:
+        grants[1] = encode_grant(22, 1, 0, 1)
+    grants[2] = encode_grant(start, 1, 2, 1)
+    events = events_with(grants)
+    events[START + 16] = {"cfg": (2 << 3 | 4, 12 | 4 << 16)}
+    outputs, _ = run_tile(tile, stream, START + start + 20, events)
+    expected = [hit(1, 20, 3, 224, 0, True, True, True)]
+    if with_late:
+        expected.append(late(1, 22))
+    expected.append(hit(1, start, 11, 224, 0, True, True, True))
+    assert reports(outputs) == expected
+
+
 def test_fifth_grant_without_credit_is_lost():
     tile = configured_tile()
     for number in range(5):
@@ -296,6 +332,27 @@ def test_later_marker(marker_cycle, number, error):
     errors = [cycle for cycle, out in enumerate(outputs) if out.frame_error]
     assert errors == ([marked_cycle + 1] if error else [])
     assert reports(outputs) == [hit(frame, word, 14, 224, 0, True, True, True)]
+
+
+@pytest.mark.parametrize("number, ahead", [(2, 1), (2, 2), (1, 1), (1, 2)])
+def test_reorigin_before_waiting_window(number, ahead):
+    # the marker in cycle 1100 marks word 1100 of frame 1, one or two words before the open word
+    marked = START + 1100
+    open_word = 1100 + ahead
+    stream = Stream()
+    stream.delimiter(24 * (START + open_word + 8) + 4)
+    stream.delimiter(24 * (marked + open_word + 8) + 9)
+    tile = configured_tile()
+    events = events_with({5: encode_grant(open_word + 8, 1, 0, 1)})
+    events[1100] = {"frame_start": True, "frame_number": number}
+    outputs, _ = run_tile(tile, stream, marked + open_word + 30, events)
+    assert [cycle for cycle, out in enumerate(outputs) if out.frame_error] == [marked + 1]
+    if number == 1:
+        assert reports(outputs) == [hit(1, open_word + 8, 9, 224, 0, True, True, True)]
+        assert [cycle for cycle, start, _ in forwarded(outputs) if start] == [marked + open_word + 8 + 11]
+    else:
+        assert reports(outputs) == [late(1, open_word + 8)]
+        assert forwarded(outputs) == []
 
 
 def test_first_marker_lead():
