@@ -110,9 +110,11 @@ set_max_delay -ignore_clock_latency -from $resets $period
 set_false_path -hold -from $resets
 
 # clock crossings
-# The bridge's request and acknowledge pass two-stage synchronizers, and the address, data and
-# response beside them are held from before the request or acknowledge toggles, so every path
-# between the clocks is bounded to one core period and has no hold check.
+# The bridge's request and acknowledge pass two-stage synchronizers. Address and data are loaded
+# with the rising request and held until the acknowledge returns, and the response is loaded with
+# the rising acknowledge and, having no reset, held until the next access, a core reset included.
+# Each is stable for two synchronizer stages before the other clock loads it, so every path between
+# the clocks is bounded to one core period and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

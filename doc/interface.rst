@@ -96,12 +96,15 @@ previous window has closed. If its open word is the next valid word to arrive or
 later one, the window opens there; otherwise the grant is late, no window
 opens, and a late report is sent. A window can therefore open on the word right
 after the previous window's last word. Late descriptors are decided 4 cycles
-apart, and those queued behind an open window are decided while it is open.
-A window behind k late descriptors therefore opens on time only when the
-window before it stays open for at least 4(k + 1) cycles, or when its own open
-word comes at least 4 cycles per late descriptor after the previous window's
-last word, and while the tile holds at most three undelivered reports;
-otherwise it is reported late. Late descriptors only arise when the MAC breaks
+apart. Those queued behind an open window are decided while it is open when
+their start word ``S`` lies at or before its last word or their frame number
+makes them late, and the others once it has closed, with the ``P`` of that
+moment. A window behind k late descriptors therefore opens on time only when
+its own open word comes at least 4 cycles per late descriptor after the
+previous window's last word, or when the window before it stays open for at
+least 4(k + 1) cycles and each of the k is decided while it is open, and while
+the tile holds at most three undelivered reports; otherwise it is reported
+late. Late descriptors only arise when the MAC breaks
 the rules below. The current frame is the frame number of
 the next valid word. A descriptor whose frame number is
 neither the current frame nor the next one is late too. The MAC therefore

@@ -132,7 +132,10 @@ and a two-bit frame number. The first frame marker after reset sets the
 origin. Later markers only check the count within one word and re-origin
 beyond it, because the MAC's markers follow its 125 us timebase, which is
 132,812.5 cycles, so they arrive alternately 132,812 and 132,813 cycles apart
-while the word count is exact.
+while the word count is exact. A marker's 62-cycle lead is used to judge the
+head descriptor against the marked word, so that in the cycle in which the
+count is set, a window can open on the marked word itself and a descriptor
+that the new count has passed is late.
 
 Every point of a window is derived from the grant's start ``S`` (the word that
 holds the delimiter's last bit) with the profile's ``P``, ``G``, ``tol`` and
@@ -149,7 +152,10 @@ The descriptor queue holds four grants in start order. The front descriptor
 becomes active when the previous window has closed, and its frame number must
 be the current frame or the next one. A window opens only when its frame and
 word match, so a grant written a frame ahead for a sparse port waits for its
-own frame. Each window carries a start marker through stages 1 to 9. The
+own frame. A descriptor queued behind an open window is reported late while
+the window is open only when its start word lies at or before the window's
+last word, since a ``WINDOW`` write can still move the open word of any other.
+Each window carries a start marker through stages 1 to 9. The
 marker restarts the noise estimator, loads the working copy of the profile
 that every later stage uses, and separates back-to-back windows. Exactly one
 report leaves per window, after the window's last word has passed stage 9.
@@ -254,7 +260,8 @@ synchronous reset and needs edges to take it.
    * - root
      - everything below it
      - a register fed by the window control (window open, wake-up compare a
-       few words before the next open word, either unit busy, report pending)
+       few words before the next open word, a frame marker pending with a
+       descriptor at the head, either unit busy, report pending)
    * - detector
      - stages 2 to 9 and the noise estimator
      - occupancy: a window word at stage 1, or any window word or unsent
@@ -319,7 +326,9 @@ registers the synchronized core reset once more and sends it to all eight
 tiles on the same cycle, and each tile samples it in a pin register like its
 grant pins. Each half of the APB bridge is held in reset while either domain
 is in reset, and sees the other domain's reset through a synchronizer of its
-own. What each reset clears, and what the ports do around it, is given in the
+own. The bridge's read data and error have no reset, so that a response whose
+acknowledge is still crossing when the core reset acts keeps its value. What
+each reset clears, and what the ports do around it, is given in the
 interface.
 
 A synchronizer delays the release as much as the assertion, so each place

@@ -70,7 +70,7 @@ reason = "the slave holds address, direction and write data from before it raise
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
-reason = "the bridge holds read data and error from before it raises the acknowledge, and the slave loads them on the synchronised acknowledge"
+reason = "the bridge loads read data and error on the edge that raises the acknowledge and keeps them, outside its reset, until the next access completes, so they are stable whenever the slave loads them on the synchronised acknowledge, also when a core reset clears the acknowledge while it crosses"
 
 [[crossing]]
 scheme = "reset"

@@ -56,6 +56,8 @@ module bdd_tile #(
   logic [16:0]               s1_word;
   logic                      timed;
   logic                      jump;
+  logic                      marker_pending;
+  logic [1:0]                marker_frame;
 
   logic                      head_valid;
   logic [37:0]               head_data;
@@ -171,16 +173,18 @@ module bdd_tile #(
 
   // control
   bdd_word_timer u_word_timer (
-    .clk          (clk),
-    .rst_n        (tile_rst_n),
-    .frame_start  (frame_start),
-    .frame_number (frame_number),
-    .word_valid   (s1_valid),
-    .timed        (timed),
-    .frame        (s1_frame),
-    .word         (s1_word),
-    .jump         (jump),
-    .frame_error  (frame_error)
+    .clk            (clk),
+    .rst_n          (tile_rst_n),
+    .frame_start    (frame_start),
+    .frame_number   (frame_number),
+    .word_valid     (s1_valid),
+    .timed          (timed),
+    .frame          (s1_frame),
+    .word           (s1_word),
+    .jump           (jump),
+    .marker_pending (marker_pending),
+    .marker_frame   (marker_frame),
+    .frame_error    (frame_error)
   );
 
   bdd_grant_queue u_grant_queue (
@@ -226,6 +230,8 @@ module bdd_tile #(
     .frame           (s1_frame),
     .word            (s1_word),
     .jump            (jump),
+    .marker_pending  (marker_pending),
+    .marker_frame    (marker_frame),
     .s1_valid        (s1_valid),
     .head_valid      (head_valid),
     .head_data       (head_data),

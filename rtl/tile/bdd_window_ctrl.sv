@@ -6,6 +6,8 @@ module bdd_window_ctrl (
   input  logic [1:0]      frame,
   input  logic [16:0]     word,
   input  logic            jump,
+  input  logic            marker_pending,
+  input  logic [1:0]      marker_frame,
   input  logic            s1_valid,
   input  logic            head_valid,
   input  logic [37:0]     head_data,
@@ -88,9 +90,12 @@ module bdd_window_ctrl (
   assign term_majority = (start_term[17:0] & preamble_term[17:0]) | (start_term[17:0] & reference_term[17:0]) | (preamble_term[17:0] & reference_term[17:0]);
 
   // check stage 1
+  // The stages also run before the first marker, so that the marked word can be judged in the
+  // cycle of the jump. Only the decision waits for word time.
   logic        check1_valid;
   logic        check1_close_mode;
   logic        check1_frame_late;
+  logic [1:0]  check1_marked_ahead;
   logic [18:0] check1_sum;
   logic [18:0] check1_carry;
   logic [7:0]  check1_preamble;
@@ -100,7 +105,7 @@ module bdd_window_ctrl (
     if (!rst_n) begin
       check1_valid <= 1'b0;
     end else begin
-      check1_valid <= head_valid && timed && !flush && (!close_mode || close_known);
+      check1_valid <= head_valid && !flush && (!close_mode || close_known);
     end
   end
 
@@ -108,6 +113,7 @@ module bdd_window_ctrl (
     if (head_valid) begin
       check1_close_mode <= close_mode;
       check1_frame_late <= frame_ahead[1];
+      check1_marked_ahead <= head_frame - marker_frame;
       check1_sum <= start_term ^ preamble_term ^ reference_term;
       check1_carry <= {term_majority, reference_carry};
       check1_preamble <= head_preamble;
@@ -124,7 +130,13 @@ module bdd_window_ctrl (
   logic [8:0]  check2_last_minus_one;
   logic [16:0] check2_close_word;
   logic [1:0]  check2_close_frame;
+  logic        check2_marked_late;
+  logic [18:0] check2_marked_distance;
+  logic        check2_start_behind;
   logic        check2_carry;
+  logic [18:0] distance_next;
+  logic [18:0] start_distance;
+  logic [17:0] marked_start;
   logic [16:0] close_sum;
   logic [18:0] close_over;
   logic        close_wrap;
@@ -134,6 +146,9 @@ module bdd_window_ctrl (
   assign close_sum = head_start + {9'd0, check1_guard};
   assign close_over = {2'b00, head_start} + {11'd0, check1_guard} - FRAME_WORDS;
   assign close_wrap = (close_over[18:17] == 2'b00);
+  assign distance_next = check1_sum + check1_carry + {18'd0, check2_carry};
+  assign start_distance = distance_next + {11'd0, check1_preamble};
+  assign marked_start = check1_marked_ahead[0] ? start_next_frame : {1'b0, head_start};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,12 +162,15 @@ module bdd_window_ctrl (
   always_ff @(posedge check_clk) begin
     if (check1_valid) begin
       check2_frame_late <= check1_frame_late;
-      check2_distance <= check1_sum + check1_carry + {18'd0, check2_carry};
+      check2_distance <= distance_next;
       check2_preamble <= check1_preamble;
       check2_last_zero <= (check1_preamble == 8'd0) && (check1_guard == 8'd0);
       check2_last_minus_one <= {1'b0, check1_preamble} + {1'b0, check1_guard} - 9'd1;
       check2_close_word <= close_wrap ? close_over[16:0] : close_sum;
       check2_close_frame <= head_frame + {1'b0, close_wrap};
+      check2_marked_late <= check1_marked_ahead[1];
+      check2_marked_distance <= {1'b0, marked_start} - {11'd0, check1_preamble};
+      check2_start_behind <= start_distance[18] || (start_distance == 19'd0);
     end
   end
 
@@ -169,6 +187,7 @@ module bdd_window_ctrl (
   logic        grant_opens;
   logic        closing;
   logic        decide;
+  logic        marked_check;
   logic        retire;
   logic        open_now;
   logic        late_now;
@@ -179,13 +198,17 @@ module bdd_window_ctrl (
   assign distance_zero = (distance == 19'd0);
   assign distance_one = (distance == 19'd1);
   assign distance_negative = distance[18];
-  assign grant_late = frame_late || distance_negative || (distance_zero && s1_valid);
-  assign grant_opens = !frame_late && ((distance_zero && !s1_valid) || (distance_one && s1_valid));
-  assign decide = root_on && !token_full && ((state == WAIT) || (check2_valid && ((state == IDLE) || closing)));
+  // A jump judges the descriptor against the marked word, which is the next valid word in the new
+  // time whatever stage 1 holds, so the distance from it is the open word itself.
+  assign marked_check = jump && check2_valid && ((state != OPEN) || closing);
+  assign grant_late = marked_check ? (check2_marked_late || check2_marked_distance[18]) : (frame_late || distance_negative || (distance_zero && s1_valid));
+  assign grant_opens = marked_check ? (!check2_marked_late && (check2_marked_distance == 19'd0)) : (!frame_late && ((distance_zero && !s1_valid) || (distance_one && s1_valid)));
+  assign decide = root_on && !token_full && (marked_check || (timed && !jump && ((state == WAIT) || (check2_valid && ((state == IDLE) || closing)))));
 
-  // A descriptor behind an open window is retired as soon as its open word is known to lie at or
-  // before the window's last word. Late ones then pass during the window rather than after it.
-  assign retire = root_on && !token_full && (state == OPEN) && !closing && check2_valid && (frame_late || distance_negative || distance_zero);
+  // A descriptor behind an open window is retired while the window is open only when its start
+  // word lies at or before the window's last word, which no later preamble write can change.
+  // Late ones then pass during the window rather than after it.
+  assign retire = root_on && !token_full && (state == OPEN) && !closing && !jump && check2_valid && (frame_late || check2_start_behind);
   assign late_now = (decide && grant_late) || retire;
   assign open_now = decide && grant_opens;
   assign flush = jump || late_now || open_now || pop || closing;
@@ -198,9 +221,9 @@ module bdd_window_ctrl (
       state_next = OPEN;
     end else if (late_now) begin
       state_next = IDLE;
-    end else if (decide) begin
+    end else if (decide || marked_check) begin
       state_next = WAIT;
-    end else if (closing) begin
+    end else if (closing || (jump && (state == WAIT))) begin
       state_next = IDLE;
     end
   end
@@ -213,8 +236,11 @@ module bdd_window_ctrl (
     end
   end
 
+  // a marked descriptor that can't be decided yet waits on the marked distance, or as late
   always_ff @(posedge check_clk) begin
-    if ((state == WAIT) || decide) begin
+    if (marked_check) begin
+      wait_distance <= check2_marked_late ? '1 : check2_marked_distance;
+    end else if ((state == WAIT) || decide) begin
       wait_distance <= distance - {18'd0, s1_valid};
     end
   end
@@ -238,12 +264,12 @@ module bdd_window_ctrl (
   // state keeps its descriptor until the decision that leaves it, so head_valid alone opens the gate.
   assign check_enable = head_valid || !rst_n;
 
-  // a jump leaves the open window's last word unknown in the new word time
+  // a jump leaves the open window's last word unknown in the new word time, unless it opens there
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_known <= 1'b0;
     end else if (jump) begin
-      close_known <= 1'b0;
+      close_known <= marked_check;
     end else if (act_load) begin
       close_known <= 1'b1;
     end
@@ -316,6 +342,6 @@ module bdd_window_ctrl (
   assign copy_profile = ((state == OPEN) && !s1_valid) ? act_profile : head_profile;
 
   // wake-up ahead of a window
-  assign wake = timed && ((state == OPEN) || ((state == IDLE) && head_valid) || ((state == WAIT) && (!check2_valid || check2_near || check2_frame_late)));
+  assign wake = (timed && ((state == OPEN) || ((state == IDLE) && head_valid) || ((state == WAIT) && (!check2_valid || check2_near || check2_frame_late)))) || (marker_pending && head_valid);
 
 endmodule

@@ -8,6 +8,8 @@ module bdd_word_timer (
   output logic [1:0]  frame,
   output logic [16:0] word,
   output logic        jump,
+  output logic        marker_pending,
+  output logic [1:0]  marker_frame,
   output logic        frame_error
 );
 
@@ -19,7 +21,6 @@ module bdd_word_timer (
   logic       marker_pin;
   logic [1:0] marker_number_pin;
   logic [5:0] marker_count;
-  logic [1:0] marker_frame;
   logic       marker_due;
   logic       at_before_last;
   logic       at_last;
@@ -53,6 +54,7 @@ module bdd_word_timer (
   end
 
   assign marker_due = (marker_count == 6'd1);
+  assign marker_pending = (marker_count != 6'd0);
 
   // marked word against the count
   assign at_before_last = (word == LAST_WORD - 17'd1);

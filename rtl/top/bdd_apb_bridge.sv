@@ -53,10 +53,8 @@ module bdd_apb_bridge (
   // four-phase handshake
   always_ff @(posedge clk) begin
     if (!bridge_rst_n) begin
-      state          <= IDLE;
-      acknowledge    <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
+      state       <= IDLE;
+      acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -69,18 +67,14 @@ module bdd_apb_bridge (
             state <= WAIT;
           end else begin
             // refuse while the core is held after reset
-            state          <= HOLD;
-            acknowledge    <= 1'b1;
-            response_rdata <= '0;
-            response_error <= 1'b1;
+            state       <= HOLD;
+            acknowledge <= 1'b1;
           end
         end
         WAIT: begin
           if (access_done) begin
-            state          <= HOLD;
-            acknowledge    <= 1'b1;
-            response_rdata <= access_rdata;
-            response_error <= access_error;
+            state       <= HOLD;
+            acknowledge <= 1'b1;
           end
         end
         HOLD: begin
@@ -90,6 +84,18 @@ module bdd_apb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // The response has no reset, because a core reset can clear the acknowledge while its old value
+  // still crosses to the slave, which then completes the access and loads the response.
+  always_ff @(posedge clk) begin
+    if (bridge_rst_n && state == ISSUE && !core_run) begin
+      response_rdata <= '0;
+      response_error <= 1'b1;
+    end else if (bridge_rst_n && state == WAIT && access_done) begin
+      response_rdata <= access_rdata;
+      response_error <= access_error;
     end
   end
 
