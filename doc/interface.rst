@@ -53,7 +53,8 @@ Later pulses only check the count. The word that a later pulse marks must
 already have word 129,599, 0 or 1, and the expected frame number (the current
 one for word 0 or 1, the next one for word 129,599). If it has, nothing
 changes. Otherwise the tile takes the marked word as word 0 of the pulse's
-frame number and raises ``frame_error`` for one cycle. The one-word tolerance
+frame number and raises ``frame_error`` in cycle t + 63 for a pulse in cycle
+t. The one-word tolerance
 absorbs the alternating 132,812 and 132,813 cycle spacing of the MAC's 125 us
 frame markers against the line's word rate.
 
@@ -108,7 +109,8 @@ late. Late descriptors only arise when the MAC breaks
 the rules below. The current frame is the frame number of
 the next valid word. A descriptor whose frame number is
 neither the current frame nor the next one is late too. The MAC therefore
-writes grants at most one frame ahead.
+writes grants at most one frame ahead. A re-origin that passes the open word
+of a waiting descriptor makes it late.
 
 Correlation and checks
 ----------------------
@@ -314,9 +316,14 @@ A hit carries the standing accept. A miss carries the strongest checked word
 of the window (highest peak, earliest on a tie), or zeros in every field but
 the result when no word of the window was checked. A late report carries the
 grant's frame number and start word and zeros elsewhere. Every descriptor
-gives exactly one report, in queue order. A hit or miss report of a window of 8 or more words leaves within
-12 cycles after the window's last word was on ``eq_sym``, unless late reports
-wait ahead of it, each of which can delay it by 8 cycles. Two reports of a tile
+gives exactly one report, in queue order. A hit or miss report leaves within
+12 cycles after the window's last word was on ``eq_sym``, or 8 cycles after
+the tile's previous report where that is later. A late report leaves within
+24 cycles after its descriptor becomes active (at the tile, with word time,
+and the window ahead closed) or is made late while it waits, or after the
+tile's previous report where that is later. A descriptor at the tile pin 6
+cycles or more before its open word is on ``eq_sym`` opens its window on time,
+under the conditions above. Two reports of a tile
 are at least 8 cycles apart, so the top's collector, which serves each of the
 eight ports at least once in 8 cycles, never meets a second report of a port
 while the first still waits.
@@ -325,7 +332,9 @@ Configuration writes (``cfg_valid`` with ``cfg_addr`` and ``cfg_data``) go to
 the profile registers whatever the window state; registers 5 to 7 ignore them.
 A window takes its profile when it opens, so a write changes nothing in an open
 window and applies to every window that opens 4 or more cycles after the write
-is at the tile pin.
+is at the tile pin. ``P`` places the open word of every descriptor whose window
+has not opened, so a ``WINDOW`` write moves a waiting descriptor's open word,
+and makes the descriptor late when that word has passed.
 
 Top ports
 =========
@@ -433,7 +442,9 @@ written, or after the tile frees a queue entry if its queue is full, so the MAC
 writes each grant at least 64 cycles before its window opens and keeps at most
 four windows of a port pending ahead of the one that is open. A grant for an enabled port goes into that port's ring
 of 256 entries; a grant for a disabled port (``CONTROL``) is taken and
-discarded. Grants are written in arrival order. When the ring of the next
+discarded. A grant is discarded when its port is disabled as it goes into the
+ring; grants already in the ring or the tile's queue are still forwarded.
+Grants are written in arrival order. When the ring of the next
 grant's port is full, the stream stalls: ``mac_gnt_ready`` stays low until that
 ring has room. The grant that finds its ring full has already been
 transferred and waits in the input buffer, so a port whose tile queue is full
@@ -450,7 +461,8 @@ Report stream
 ``mac_rpt_data`` holds ``port`` in bits 2:0 and the tile's ``hit_data`` in bits
 52:8; other bits are zero. Each port's reports leave in the order its tile made
 them, and ports share the stream by round robin. A report that finds the
-report FIFO (8 entries) full is dropped and counted in its port's ``DROPS``.
+report FIFO (8 entries, behind the stream's output register, so 9 reports
+wait in a stall) full is dropped and counted in its port's ``DROPS``.
 ``mac_rpt_valid`` stays high until the report is taken.
 
 Collisions and ordering
@@ -518,7 +530,12 @@ which reset holds open.
 
 While the core is in reset, and for 6 cycles after ``rst_n`` rises,
 ``mac_gnt_ready``, ``mac_rpt_valid`` and every ``fecN_valid`` are low, and an
-APB access completes with ``apb_slverr`` high and has no effect. Within 8
+APB access completes with ``apb_slverr`` high and has no effect. An access
+that starts 3 ``pclk`` cycles or more after ``rst_n`` rises completes
+normally; one that starts between the 6 cycles and that completes either way.
+An access in progress when ``rst_n`` falls completes normally, a read with the
+register's value, or with ``apb_slverr`` high. A ``mac_frame_start`` pulse in
+the 6 cycles after ``rst_n`` rises may be lost. Within 8
 cycles after ``rst_n`` falls they are low (the synchronizer takes two or three
 edges, the tile reset register one, and the tile's output register one more).
 A grant transferred in those 8 cycles is lost, and so is every grant already written; the MAC sends its grants
@@ -527,7 +544,9 @@ transferred in the cycle before ``mac_rpt_valid`` falls has been delivered;
 reports still queued are discarded.
 
 While ``presetn`` is low the slave does not respond; an access that starts in
-the first cycle after ``presetn`` rises completes normally. Every access
+the first cycle after ``presetn`` rises completes normally, or with
+``apb_slverr`` high when ``rst_n`` rose less than 3 ``pclk`` cycles before it
+starts. A write cut by ``presetn`` may take effect or not. Every access
 completes within 12 ``pclk`` cycles.
 
 Registers
@@ -535,7 +554,8 @@ Registers
 
 APB accesses are 32 bits wide and word aligned; ``apb_addr[1:0]`` is ignored.
 An address that is not listed, a write to a read-only register and a read of a
-write-only register complete with ``apb_slverr`` and have no effect.
+write-only register complete with ``apb_slverr`` and have no effect. Bits that
+no field names read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -564,17 +584,17 @@ write-only register complete with ``apb_slverr`` and have no effect.
      - ``PROFILE`` broadcast
      - WO
      - see below
-     - profile ``p`` register ``r`` of every tile
+     - profile ``p`` register ``r`` (``r`` 0 to 4) of every tile
    * - 0x200 + 0x80 n + 0x20 p + 4 r
      - ``PROFILE`` of port n
      - WO
      - see below
-     - profile ``p`` register ``r`` of tile ``n``
+     - profile ``p`` register ``r`` (``r`` 0 to 4) of tile ``n``
    * - 0x800 + 0x20 n + 4 c
      - ``STATS``
      - RO, write clears
      - 0
-     - counter ``c`` of port ``n``
+     - counter ``c`` (``c`` 0 to 5) of port ``n``
 
 Profile registers (``r``), reset 0:
 
