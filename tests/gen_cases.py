@@ -1518,6 +1518,38 @@ def case_timing():
         frame = number
         moved = renamed
         cycle = max(cycle + 1000, close + 500)
+
+    # markers with the same frame number move the count far back inside a long window, after its delimiter,
+    # and the next descriptor opens on its word of the new count. In the first round its start lies at or
+    # before the window's last word in the old count, so it is granted only after the jump, because before
+    # it the descriptor would be decided late while the window is open. In the second it waits behind the
+    # window with its start past that word.
+    wide = replace(profile, guard=64)
+    cycle = case.configure(cycle, 1, wide) + 100
+    marked_index = 20
+    for queued in (False, True):
+        case.label = "re-origin in an open window"
+        marker = max(cycle + 200, max(port.cycle(frame, 1020) for port in moved) - MARKER_TO_WORD)
+        marked = [case.first_word_at(port.port, marker + MARKER_TO_WORD) for port in moved]
+        renamed = [Port(case, port.port, marked[port.port], frame=frame) for port in moved]
+        grant = marker - 400
+        close = marker
+        for port, new_port in zip(moved, renamed):
+            old_word = marked[port.port] - port.origin
+            start = old_word - marked_index + wide.preamble
+            last_word = start + wide.guard
+            port.hit(grant, frame, start, 10, 1, wide, arrival=case.rng.randint(-wide.tol, 0))
+            if queued:
+                next_start = last_word + 40
+                new_port.hit(grant, frame, next_start, 10, 0, profile)
+            else:
+                next_start = 100
+                jump = case.word_cycle(port.port, marked[port.port])
+                new_port.hit(jump + 1, frame, next_start, 10, 0, profile)
+            close = max(close, new_port.cycle(frame, next_start + profile.guard))
+        case.marker(marker, frame)
+        moved = renamed
+        cycle = max(marker + 1000, close + 300)
     case.label = ""
     last = cycle
     done = read_stats(case, last + 40, range(PORTS), [SLIPS])
