@@ -94,7 +94,7 @@ $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb $(call content,flow/global_ro
 $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef &: $(TILE_BUILD)/5_1_grt.odb $(call content,flow/route.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),route,5_2_route)
 
-$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef $(call content,flow/eco.tcl)
+$(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/5_route.spef $(call content,flow/eco.tcl flow/eco_nets.tcl)
 	$(call openroad_stage,$(TILE_SETTINGS),$(TILE_BUILD),eco,5_3_eco)
 
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v &: $(TILE_BUILD)/5_eco.odb $(call content,flow/finish.tcl)

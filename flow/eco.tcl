@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/summary.tcl
+source flow/eco_nets.tcl
 source $::env(SETTINGS)
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
@@ -91,8 +92,13 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter $route_end_iteration -verbose 1
+# Every other net loses its wires too and is routed again on its guides, with every access point
+# found afresh. Routed incrementally, with the other wires kept, the router stopped on a pin without
+# an access point (DRT-1231), and with that cell's nets opened as well it kept 101 shorts and spacing
+# violations on its workers' lines through all 64 passes (run release-1).
+puts "eco: [open_all_nets $block] more nets lose their wires and keep their guides"
+drop_access_points $block
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain after the eco"
 }

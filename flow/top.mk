@@ -105,7 +105,7 @@ $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef &: $(TOP_BUILD)/5_1_grt.odb $
 	$(call flow_openroad,$(TOP_SETTINGS),$(TOP_BUILD),route,5_2_route)
 
 $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef &: $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route.spef $(call content,$(TOP_BACK_END)) \
-  $(call content,flow/settings/bdd_top_eco.tcl flow/settings/bdd_top_swap.tcl flow/top/eco.tcl flow/top/swaps.tcl flow/top/repair.tcl)
+  $(call content,flow/settings/bdd_top_eco.tcl flow/settings/bdd_top_swap.tcl flow/top/eco.tcl flow/top/swaps.tcl flow/top/repair.tcl flow/eco_nets.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),eco,5_3_eco)
 
 $(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef \

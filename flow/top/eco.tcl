@@ -7,6 +7,7 @@ source $::env(SETTINGS)
 source flow/settings/bdd_top_eco.tcl
 source flow/settings/bdd_top_swap.tcl
 source flow/top/swaps.tcl
+source flow/eco_nets.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -325,19 +326,6 @@ proc ends_on_own_pin {net ends} {
   return 0
 }
 
-proc open_all_nets {block} {
-  set opened 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr opened
-    }
-  }
-  return $opened
-}
-
 if {$eco_open_all_nets} {
   # Every other net loses its wires too and is routed again on its old guides: with only the changed
   # nets opened, the router stopped in its third pass on a pin of an untouched net (DRT-1231 in run
@@ -408,68 +396,6 @@ if {$eco_open_all_nets} {
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Access points are dropped, so that the router finds them afresh: the blocks' points from the
-# plain-cell view crash it, as in routing. Routed afresh, every cell's points go; routed incrementally,
-# only the blocks' (the kept wires end on the cells' old points, and the first incremental trial, with
-# every point dropped, had 4,459 violations at 40% of its first pass).
-proc drop_access_points {block {masters {}}} {
-  set patterns [dict create]
-  foreach inst [$block getInsts] {
-    if {[llength $masters] > 0 && [lsearch -exact $masters [$inst getMaster]] < 0} continue
-    set idx [$inst getPinAccessIdx]
-    if {$idx >= 0} {
-      dict lappend patterns [[$inst getMaster] getName] $idx
-    }
-  }
-  dict for {name indices} $patterns {
-    set master [[ord::get_db] findMaster $name]
-    foreach idx [lsort -unique -integer $indices] {
-      $master clearPinAccess $idx
-    }
-  }
-  puts "eco: access points dropped on [dict size $patterns] masters"
-}
-# Pins that the router named in DRT-1231 (no access point) in the log so far, each once.
-proc access_failed_pins {log} {
-  set pins {}
-  if {![file readable $log]} {
-    puts "eco: no log at $log to read the router's pins from"
-    return $pins
-  }
-  set f [open $log]
-  foreach line [split [read $f] "\n"] {
-    if {[regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      if {$pin ni $pins} {
-        lappend pins $pin
-      }
-    }
-  }
-  close $f
-  return $pins
-}
-# Wires of the nets of every pin of each named pin's cell are destroyed; returns how many.
-proc open_pin_nets {block pins} {
-  set opened 0
-  foreach pin $pins {
-    # the log gives the name as the database keeps it (brackets escaped)
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      puts "eco: no cell $name for pin $pin"
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr opened
-      }
-    }
-  }
-  return $opened
-}
 set eco_log $build/logs/5_3_eco.log
 
 if {$eco_open_all_nets} {
