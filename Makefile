@@ -1,13 +1,12 @@
 PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF ?= signoff
-# a release run adds --release, which runs the release bars as well
 SIGNOFF_FLAGS ?= --record
 
 export TMPDIR := /tmp
 
 .PHONY: test model-test bench bench-tile early plan-check cases xcheck signoff signoff-tile signoff-top own-checks views clean
-.PHONY: signoff-tile-beside top-build signoff-top-beside own-checks-beside pictures
+.PHONY: signoff-tile-beside top-build signoff-top-beside own-checks-beside pictures release
 
 # ci entry
 test: model-test xcheck bench early plan-check
@@ -67,6 +66,12 @@ signoff-top-beside:
 
 own-checks-beside:
 	$(TIMED) own_checks $(MAKE) -j1 -k own-checks CHECKS_CPUS=9-11 CHECKS_THREADS=3 GL_CPUS=12-14 GL_THREADS=3
+
+# The release bars, on the build and record of make signoff. The sign-off command compares their
+# figures with the record, so they can't run in the run that writes it.
+release:
+	$(TIMED) release_tile taskset -c 12-14 $(SIGNOFF) run signoff/bdd_tile.toml -j 3 --release --out build/signoff/release_tile
+	$(TIMED) release_top taskset -c 0-8 $(SIGNOFF) run signoff/bdd_top.toml -j 9 --release --out build/signoff/release_top
 
 # both levels' hand-off views in one folder, each read back by its consumer against the sign-off
 # and flat timing reports of make signoff
