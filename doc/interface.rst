@@ -101,7 +101,7 @@ apart. Those queued behind an open window are decided while it is open when
 their start word ``S`` lies at or before its last word or their frame number
 makes them late, and the others once it has closed, with the ``P`` of that
 moment. A window behind k late descriptors therefore opens on time only when
-its own open word comes at least 4 cycles per late descriptor after the
+its own open word comes more than 4 cycles per late descriptor after the
 previous window's last word, or when the window before it stays open for at
 least 4(k + 1) cycles and each of the k is decided while it is open, and while
 the tile holds at most three undelivered reports; otherwise it is reported

@@ -154,7 +154,8 @@ be the current frame or the next one. A window opens only when its frame and
 word match, so a grant written a frame ahead for a sparse port waits for its
 own frame. A descriptor queued behind an open window is reported late while
 the window is open only when its start word lies at or before the window's
-last word, since a ``WINDOW`` write can still move the open word of any other.
+last word or its frame number makes it late, since a ``WINDOW`` write can
+still move the open word of any other.
 Each window carries a start marker through stages 1 to 9. The
 marker restarts the noise estimator, loads the working copy of the profile
 that every later stage uses, and separates back-to-back windows. Exactly one
