@@ -406,7 +406,8 @@ utilization of the trial synthesis' cell area. The plan took about 26,000
 instances at about 0.166 um2 each, a cell area of about 4,300 um2 and a core
 of about 8,300 um2, or about 112 x 74 um (*estimate*). The outline is
 recomputed from the trial synthesis and rounded to whole rows (0.27 um) and
-sites. As built, the tile is 111.942 x 75.6 um (8,462.8 um2) and holds 30,220
+sites, and a ring of three rows (0.81 um) between core and die edge holds the
+pins. As built, the tile is 111.942 x 75.6 um (8,462.8 um2) and holds 30,220
 placed instances with 4,514 um2 of standard cells (run tile-signoff-6).
 
 The data flows west to east. The input registers and the noise estimator sit

@@ -18,7 +18,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG*}
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.5
-set core_margin 1.08
+# Three rows between core and die edge hold the 0.24 um pins. At four rows (1.08 um) the ring cost
+# 400 um2, and the mended RTL's outline came to 8,520 um2 (run release-1).
+set core_margin 0.81
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

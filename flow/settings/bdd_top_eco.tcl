@@ -11,9 +11,12 @@
 # incremental route whose first two passes cover the whole die (82 minutes in run top-eco-11), so the
 # margin only covers sign-off's extraction, which read those paths 2.6 ps worse than this one (run
 # top-signoff-9); the threshold swaps that follow take hold on to their 5 ps target where setup allows.
+# Input ports also meet the reference register that the mean clock arrival picks, and sign-off picked
+# one 4.1 ps earlier at FF than this stage did, so scan_mode into SRAM 5's ce_in read +3.35 ps here
+# and -0.75 ps at sign-off (run release-1). The swaps could not help, since that path was all RVT.
 set eco_repair {slew hold}
 set eco_setup_margin_ps 20
-set eco_hold_margin_ps 3
+set eco_hold_margin_ps 7
 set eco_slew_margin_pct 5
 set eco_block_input_slew_ps 320
 set eco_block_pin_buffer BUFx4f
