@@ -1114,6 +1114,105 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - pass
      - 
+   * - bench-mends-1
+     - top, bench of the cases for four interface rules on the frozen RTL (``rtl_mends.rst``, 3 threads)
+     - ededa8d
+     - bench 12 of 16: ``frames``, ``timing``, ``config`` and ``resets`` fail, as they must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench-mends-2
+     - top, bench, coverage and mutants on the mended RTL (15 threads)
+     - 4439d87
+     - bench 16 of 16; lines 99.0%, branches 98.8%; mutants pass (96.7% of all, 85.0% of control), one new survivor argued unreachable
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-place-mends
+     - tile, synthesis to placement on the mended RTL (7 threads)
+     - 4439d87
+     - placement; worst setup on a correlator group register, as before
+     - 27,575 cells
+     - +0.6
+     - 0
+     - 
+     - 
+     - 
+     - 3,902.2 (synthesis)
+   * - bench-mends-3, -4
+     - tile configuration, bench, coverage and mutants, before and after the re-origin case in an open window (3 threads)
+     - 4439d87, 391a226
+     - bench 15 of 15; lines 99.6%, branches 99.5%; mutants pass, 83.3% then 86.7% of all; the mends' two survivors of -3 killed in -4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-eco-trial-1, -2
+     - tile, the ECO of release-1's routed tile (9 slew violations), incremental with kept wires, then every net routed again on its guides (12 threads)
+     - 9909be3, dcf603b
+     - -1: DRT-1231 at 30% of the first pass, and after opening that cell's nets 101 violations through 64 passes; -2: 0 violations after 6 passes, 20 minutes
+     - 30,399
+     - +9.3
+     - 0
+     - +2.5
+     - 
+     - 0 (-2)
+     - 4,511.0
+   * - tile-signoff-9, release-tile-1
+     - tile, sign-off of release-1 (``release.rst``), recorded and with the release bars (3 threads)
+     - dcf603b
+     - FAIL: every check but the die-area goal (8,520.0 against 8,500 um2)
+     - 30,400
+     - +9.3
+     - 0
+     - +2.5 (FF)
+     - 
+     - 0
+     - 8,520.0 die
+   * - top-rebuild-8
+     - top, floorplan to GDS of release-1 (12 threads)
+     - dcf603b
+     - GDS; global route setup -1.2 and hold -5.3, routed setup -74.2 on ``u_tile7/eq_sym``, ECO and 2,211 swaps to SLVT
+     - 28,252
+     - +15.0
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 96,802.9 die
+   * - top-signoff-14, release-top-1
+     - top, sign-off of release-1, recorded and with the release bars (9 threads)
+     - dcf603b
+     - FAIL: slack (hold in shift at FF, -0.75 ps, one endpoint), die-area goal (96,803 against 96,700 um2), levels
+     - 28,252
+     - +16.3
+     - 0
+     - -0.75 (shift FF)
+     - 
+     - 0
+     - 96,802.9 die
+   * - gl-rebuild-8, views-check-14
+     - both, own checks and views of release-1's build
+     - dcf603b
+     - pass, every planted fault refused; views 37 of 37
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -1129,7 +1228,9 @@ Records:
 * ``top_rebuild.rst``: both levels built again with the clock gates, the top flow's changes for it, its ECO and sign-off
 * ``top_closure.rst``: the timing models against flat timing, the views' pin limits, the cause of DRT-1231, the top rebuilt with its repairs ahead of the only detailed route, the global route's clock estimates, the ECO that repaired hold on the routed extraction, and both levels rebuilt by ``make signoff`` from an empty build folder
 * ``rtl_freeze.rst``: the RTL freeze, its commit and the rule for later changes
-* ``scripts/``: the model probe, the DRT-1231 study, the clock probes and the layer RC fit (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the scripts behind those records' figures
+* ``rtl_mends.rst``: the four interface rules that the frozen RTL broke, their bench cases, the mends and the survivors
+* ``release.rst``: both levels rebuilt from a clean checkout with the mended RTL, the misses and their fixes
+* ``scripts/``: the model probe, the DRT-1231 study, the clock probes and the layer RC fit (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the hold reference probe (``release.rst``), the scripts behind those records' figures
 
 Pictures, drawn by ``make pictures`` (``flow/pictures/``) from the tile of run
 tile-rebuild-7 and the top of run top-rebuild-7, with sign-off's IR solutions

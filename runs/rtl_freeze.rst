@@ -23,4 +23,11 @@ against 90%.
 
 From here on an RTL change needs a reason from a report, a review case or a
 failing test, and it is recorded in this folder with that reason and the runs
-that it calls for again. None has been made.
+that it calls for again.
+
+One such change has been made. Four bench cases written from the interface
+failed on the frozen RTL (commit ededa8d), three in the tile's window control
+and one in the top's APB bridge, and the RTL was mended at commit 4439d87
+(``runs/rtl_mends.rst``). The mends call for a new build of both levels from
+synthesis, their sign-off and the own checks, which run release-1 made from
+a clean checkout. The RTL is frozen again at 4439d87.

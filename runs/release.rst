@@ -1,0 +1,166 @@
+=========
+release-1
+=========
+
+Run release-1 rebuilt both levels with the mended RTL (``runs/rtl_mends.rst``)
+from a clean checkout: a fresh clone of the repository at commit 9909be3, an
+empty build folder, and ``make signoff SIGNOFF_FLAGS='--record --release'``
+on this 15-core machine. It did not reach a signed-off release. Both levels
+miss their die-area goal by a fraction of a percent, and the top misses hold
+in the shift mode at FF by 0.75 ps on one endpoint.
+
+Course of the run
+=================
+
+The tile's ECO stopped. The routed tile had setup +7.9 ps, hold +0.7 ps and
+9 slew violations, so the ECO repaired for the first time since the clock
+gates, and its incremental route stopped at 30% of its first pass::
+
+    [ERROR DRT-1231] Pin u_detector.g_phase\[22\].u_correlator.s3_group_errors\[2\]$_DFF_P_/SE does not have access point
+
+Tried by hand on the same database (tile-eco-trial-1), opening that cell's
+nets as well let the route run, but it kept 101 violations (43 shorts, 39
+spacings, 19 end-of-line) on its workers' lines through all 64 passes. With
+every net opened, keeping its guides, and every access point dropped
+(tile-eco-trial-2), it ended with 0 violations after 6 passes in 17 minutes.
+That became the tile's ECO (commit dcf603b), and ``make signoff`` was started
+again in the same checkout, pulled to dcf603b, and the same build folder.
+The Makefile redoes a stage only when the content of its inputs changes, so
+the tile's stages up to its detailed route were kept (their inputs are the
+same at both commits) and everything from the tile's ECO on was built at
+dcf603b.
+
+``make signoff`` passed ``--record --release`` to the sign-off command, which
+refuses the pair::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so neither level's sign-off ran inside ``make signoff``. Each was run by hand
+in the same checkout with the Makefile's own command and cores, first with
+``--record`` and then with ``--release`` (the ``release`` target, added at
+commit d64425c). The sign-off in the clean clone finds the locked limits
+only through a link beside the clone, which was made after the tile's
+recorded run, so that run reports the lock check as not applicable and the
+release runs compare it.
+
+Tile
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1 (tile-signoff-9)
+     - make-signoff-1 (tile-signoff-8)
+   * - Synthesized cells
+     - 27,575
+     - 27,395
+   * - Placed instances
+     - 30,400
+     - 30,220
+   * - Die
+     - 112.698 x 75.600 um, 8,520.0 um2
+     - 8,462.8 um2
+   * - Setup, func SS
+     - +9.3 ps
+     - +14.2 ps
+   * - Hold, FF / SS
+     - +2.5 ps / +13.9 ps
+     - +3.6 ps at FF
+   * - Static IR drop
+     - 0.154% (1.08 mV)
+     - 0.15%
+   * - Bench coverage, lines / branches
+     - 99.6% / 99.5%
+     - 
+   * - Mutants killed, all / control
+     - 96.7% / 100%
+     - 
+
+tile-signoff-9 (``--record``, 24 minutes on 3 threads) passed 25 checks and
+failed one goal::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 8520 (at most 8500)
+
+Its release bars (release-tile-1, 26 minutes) passed 27 checks, the lock
+among them, and failed the same goal. The mutant survivors are those of
+release-bars-1: the aligner's gate enable (two places) and ``window_word``
+stuck at 1, the hit resolver's stage 7 reset and a window-control constant.
+
+The floorplan sizes the core from the synthesized cell and scan area at 52%
+utilization, rounding the height to rows and the width to sites. The mends
+added 180 cells (about 22 um2 of cells and scan), and the core came out 14
+sites (0.756 um) wider. At exactly 52% the die is 8,520 um2 at this cell area.
+The goal needs a starting utilization of 52.12%, or about 10 um2 less cell
+area. Neither is done yet, and either calls for both levels to be built
+again.
+
+Top
+===
+
+The top was built at dcf603b on the tile of tile-signoff-9 (top-rebuild-8)
+and signed off as top-signoff-14 (``--record``, 27 minutes on 9 threads).
+Every check passed except three: ``slack``, the die-area goal and
+``levels``, which reports the tile's failing sign-off. The release bars
+(release-top-1) failed the same three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1 (top-signoff-14)
+     - make-signoff-1 (top-signoff-13)
+   * - Die
+     - 122.742 x 788.670 um, 96,802.9 um2
+     - 121.986 x 788.67 um, 96,206.7 um2
+   * - Setup, func SS
+     - +16.3 ps
+     - +3.3 ps
+   * - Hold, func FF
+     - +3.7 ps
+     - +3.7 ps
+   * - Hold, shift FF
+     - -0.75 ps (1 of 12,689 endpoints)
+     - pass
+   * - Static IR drop
+     - 1.26% (8.8 mV)
+     - 
+   * - DRC violations
+     - 0
+     - 0
+
+The global route read setup -1.2 ps and hold -5.3 ps after its repairs (300
+hold buffers in func). Its hold repair left func at -6.0 ps, so the scan
+ports' paths, which it repairs only up to func's figure, got no margin. The
+detailed route took 40 minutes with 0 violations. Routed, setup was -74.2 ps
+on ``u_tile7/eq_sym``: the global route had read tile 7's clock pin 26 ps
+late (mean arrival 699.8 ps against 725.9 ps routed) and padded its inputs
+with hold buffers. The ECO made 4 hold swaps and one hold buffer and routed 2
+nets again (hold +3.7 ps), and the threshold swaps took 2,211 cells to SLVT
+(setup +15.0 ps, hold +2.7 ps with the scan ports free).
+
+The one miss::
+
+    fail hold/shift/FF -0.000748 ns (at least 0), scan_mode to g_port[5].u_ring.u_sram.u_ram/ce_in
+
+Read on the swapped database with the ECO's parasitics and the shift SDC at
+FF (``runs/scripts/hold_reference/probe.tcl``), the same path had +3.35 ps.
+Data path and capture clock agree to 0.1 ps. The difference is the input
+delay's reference, the register nearest the mean clock arrival, which sat at
+375.4 ps in sign-off and 379.5 ps in the flow. All four cells of the path
+were already RVT, so the swap stage had no slower flavour to give them.
+
+Fixes for release-2 (commit 7fbfeba):
+
+* The tile's core margin is three rows (0.81 um) instead of four. At the same
+  52% the outline loses about 100 um2 at the tile and about 950 um2 at the
+  top.
+* The top's ECO repairs hold to 7 ps instead of 3 ps, which covers the
+  4.1 ps of reference and the 2.6 ps of extraction difference measured
+  so far.
+
+Own checks (gl-rebuild-8) ran beside the top's sign-off and passed, with
+every planted fault refused. ``make views`` then ran on the build
+(views-check-14): 37 items passed, and the moved pin, the missing slew limit
+and the renamed port were refused.
