@@ -306,8 +306,10 @@ estimate_parasitics -placement
 write_summary 4_0_tree
 
 # setup, then hold at the fast corner
+# The hold repair put in 6,333 buffers in run release-1 and stopped on RSZ-0060 (its default limit of
+# 20% of the instances) at 6,757 in release-2, so the limit is raised.
 repair_timing -setup -setup_margin $setup_margin_routed_ps -repair_tns 100 -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -allow_setup_violations -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose
