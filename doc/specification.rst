@@ -407,8 +407,8 @@ instances at about 0.166 um2 each, a cell area of about 4,300 um2 and a core
 of about 8,300 um2, or about 112 x 74 um (*estimate*). The outline is
 recomputed from the trial synthesis and rounded to whole rows (0.27 um) and
 sites, and a ring of three rows (0.81 um) between core and die edge holds the
-pins. As built, the tile is 111.942 x 75.6 um (8,462.8 um2) and holds 30,220
-placed instances with 4,514 um2 of standard cells (run tile-signoff-6).
+pins. As built, the tile is 112.158 x 75.06 um (8,418.6 um2) and holds 30,386
+placed instances with 4,510.5 um2 of standard cells (run tile-signoff-12).
 
 The data flows west to east. The input registers and the noise estimator sit
 at the west edge, the correlator array fills the middle in phase order with

@@ -1213,6 +1213,39 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - tile-signoff-10 to -12, release-tile-2
+     - tile, sign-off of release-2 (``release.rst``, 3 threads)
+     - 7fbfeba to 6afec89
+     - PASS (-11 failed on a pending row left in the tree), release bars PASS
+     - 30,386
+     - +9.7
+     - 0
+     - +5.0 (FF)
+     - 
+     - 0
+     - 8,418.6 die
+   * - top-rebuild-9, top-signoff-15
+     - top, build and sign-off of release-2 (12 and 9 threads)
+     - 0596430
+     - FAIL: routing (one M6 short at tile 1's east edge); power, ir and levels found no tile report
+     - 28,603
+     - +8.6
+     - 0
+     - +0.27 (shift FF)
+     - 
+     - 1
+     - 95,882.1 die
+   * - gl-rebuild-9
+     - both, own checks of release-2's build
+     - 0596430
+     - pass, every planted fault refused
+     - 
+     - +9.7 (flat)
+     - 0
+     - +5.6 (flat, FF)
+     - 
+     - 
+     - 
 
 Records:
 

@@ -164,3 +164,64 @@ Own checks (gl-rebuild-8) ran beside the top's sign-off and passed, with
 every planted fault refused. ``make views`` then ran on the build
 (views-check-14): 37 items passed, and the moved pin, the missing slew limit
 and the renamed port were refused.
+
+=========
+release-2
+=========
+
+Run release-2 rebuilt both levels from a clean checkout at commit 7fbfeba
+with ``make signoff``: the tile's core margin of three rows and the top's ECO
+hold margin of 7 ps. The top's tree stage stopped on its hold repair::
+
+    [ERROR RSZ-0060] Max buffer count reached.
+
+after 6,757 buffers (6,333 passed in release-1), so the limit was raised to
+40% of the instances (commit 0596430) and ``make signoff`` was started again
+in the same checkout and build folder; the stages before the tree were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-2
+     - release-1
+   * - Tile die
+     - 112.158 x 75.060 um, 8,418.6 um2
+     - 8,520.0 um2
+   * - Tile setup, hold at FF
+     - +9.7 ps, +5.0 ps
+     - +9.3 ps, +2.5 ps
+   * - Top die
+     - 122.202 x 784.620 um, 95,882.1 um2
+     - 96,802.9 um2
+   * - Top setup at SS, hold func FF, hold shift FF
+     - +8.6 ps, +7.0 ps, +0.27 ps
+     - +16.3 ps, +3.7 ps, -0.75 ps
+   * - Top routing violations
+     - 1
+     - 0
+
+The tile passed its sign-off at 7fbfeba (tile-signoff-10, ``SIGNOFF PASS``,
+27 checks). Rerun at 0596430 (tile-signoff-11) it failed only because the
+pending rows of release-1 were still in the tree: the sign-off asks that a
+row be removed once nothing fails under it. With the rows removed (commit
+6afec89) it passed again (tile-signoff-12), and its release bars passed too
+(release-tile-2, 28 checks).
+
+The top failed its sign-off (top-signoff-15). ``slack``, the die-area goal
+and 23 other checks passed. ``routing`` failed on one short that the
+detailed route left and the ECO did not route again::
+
+    Short/M6: inst:u_tile1 and net14766 at 117.185 548.176 um
+
+``power``, ``ir`` and ``levels`` found no tile report, because the tile's
+sign-off was rerun by hand into the same folder while the top's ran, and a
+run empties its folder. An ``--only power,ir,levels`` run afterwards passed
+levels and power and ended ``ir`` in an error on one of its two items; that
+was not traced. The top's release bars were stopped unfinished.
+
+The own checks (gl-rebuild-9) passed with every planted fault refused: flat
+timing setup +9.7 ps and hold +5.6 ps at FF, model check 62 groups, idle
+power 5.60% and partial 28.55% of peak (158.47 mW), SRAM enable rate 0.382%,
+SLVT share 1.55%. ``make views`` was not run on this build, and neither
+were the pictures.
