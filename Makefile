@@ -51,7 +51,7 @@ signoff-tile: tile-gds tile-views
 	$(TIMED) signoff_tile $(SIGNOFF) run signoff/bdd_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/bdd_tile
 
 signoff-top:
-	$(MAKE) -f flow/top.mk top-gds
+	$(MAKE) -f flow/top.mk top-gds top-sources
 	$(TIMED) signoff_top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/bdd_top
 
 # the parallel parts of signoff, with their cores
@@ -59,7 +59,7 @@ signoff-tile-beside:
 	$(TIMED) signoff_tile taskset -c 12-14 $(SIGNOFF) run signoff/bdd_tile.toml -j 3 $(SIGNOFF_FLAGS) --out build/signoff/bdd_tile
 
 top-build:
-	$(MAKE) -j1 -f flow/top.mk top-gds top-views THREADS=12 CPUS=0-11
+	$(MAKE) -j1 -f flow/top.mk top-gds top-views top-sources THREADS=12 CPUS=0-11
 
 signoff-top-beside:
 	$(TIMED) signoff_top taskset -c 0-8 $(SIGNOFF) run signoff/bdd_top.toml -j 9 $(SIGNOFF_FLAGS) --out build/signoff/bdd_top

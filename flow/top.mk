@@ -108,7 +108,12 @@ $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef &: $(TOP_BUILD)/5_route.odb
   $(call content,flow/settings/bdd_top_eco.tcl flow/settings/bdd_top_swap.tcl flow/top/eco.tcl flow/top/swaps.tcl flow/top/repair.tcl flow/eco_nets.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),eco,5_3_eco)
 
-$(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef \
+# the last routing violations mended by rerouting their nets (none: the eco's database passes through)
+$(TOP_BUILD)/5_fix.odb $(TOP_BUILD)/reports/fix.spef &: $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/reports/eco.spef $(call content,$(TOP_BACK_END)) \
+  $(call content,flow/settings/bdd_top_eco.tcl flow/settings/bdd_top_fix.tcl flow/top/fix.tcl flow/eco_nets.tcl)
+	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),fix,5_3_2_fix)
+
+$(TOP_BUILD)/5_swap.odb: $(TOP_BUILD)/5_fix.odb $(TOP_BUILD)/reports/fix.spef \
   $(call content,flow/settings/bdd_top_eco.tcl flow/settings/bdd_top_swap.tcl flow/top/eco_swap.tcl flow/top/swaps.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),eco_swap,5_4_swap)
 
@@ -153,7 +158,10 @@ top-report: $(TOP_BUILD)/3_place.odb $(call content,flow/top/report.tcl)
 	$(call top_openroad,$(TOP_SETTINGS),$(TOP_BUILD),report,3_4_report)
 	@cat $(TOP_BUILD)/reports/place_summary.txt
 
-# bump feed points for the IR estimate and for sign-off's power.sources
+# bump feed points for the IR estimate and for sign-off's power.sources, from the list of straps
+# that the power grid stage writes with the floorplan. The file is generated and committed, and the
+# top's sign-off targets rebuild it first: release-2's sign-off read the points of an older, taller
+# die, and its ir check stopped.
 signoff/bdd_top.sources.toml $(TOP_BUILD)/bumps.txt &: $(TOP_BUILD)/2_floorplan.odb $(call content,flow/top/bumps.py)
 	$(PYTHON) flow/top/bumps.py $(TOP_BUILD)/grid.txt $(TOP_BUILD) signoff/bdd_top.sources.toml
 

@@ -1,4 +1,4 @@
-# threshold swaps on the routed top: each cell keeps its footprint and pins, so no wire changes
+# threshold swaps on the routed and mended top: each cell keeps its footprint and pins, so no wire changes
 source flow/platform.tcl
 source flow/top/corners.tcl
 source flow/summary.tcl
@@ -8,13 +8,13 @@ source flow/settings/bdd_top_swap.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/5_eco.odb
+read_db $build/5_fix.odb
 read_top_corners $eco_swap_corners
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 foreach corner [dict keys $eco_swap_corners] {
-  read_spef -corner $corner $build/reports/eco.spef
+  read_spef -corner $corner $build/reports/fix.spef
 }
 set scan_ports [get_ports {scan_en scan_mode}]
 write_summary 5_4_0_eco
