@@ -2,7 +2,7 @@
 Sisteron-BDD chip integration notes
 ===================================
 
-``bdd_top`` is delivered as a hard macro of 121.986 x 788.67 um (96,206.7
+``bdd_top`` is delivered as a hard macro of 122.202 x 784.62 um (95,882.1
 um2) with its eight
 ``bdd_tile`` instances, its eight grant SRAMs and its own M8 and M9 supply
 mesh. It sits between the eight equalizers on its west edge, the eight FEC
@@ -94,10 +94,10 @@ and case analysis on it in ``func`` disables those arcs.
 The project's model check (``make model-check``) compares timing on the
 models with flat timing of the same endpoints, for each pin group of the tile
 and of the top, in both modes, setup at SS, hold at SS on the ``slow_min``
-views and hold at FF. On the final database (run gl-rebuild-7) every timed
-group of both levels' models reads within 2.0 ps of flat timing, or
-pessimistic. The top's models read the equalizer
-inputs' setup 1.0 ps above flat timing. The setup checks of ``presetn`` are
+views and hold at FF. On the database of run top-fix-1 (run gl-rebuild-10)
+every timed group of both levels' models reads within 2.5 ps of flat timing,
+or pessimistic. The top's models read the equalizer inputs' setup 2.3 ps and
+the FEC outputs' hold at SS 2.5 ps above flat timing. The setup checks of ``presetn`` are
 taken against the APB clock's period while its paths are bound by the
 ``clk``-period maximum delay, so the models ask for it 8.3 ns earlier than
 flat timing does.
@@ -120,7 +120,7 @@ early paths, so the slow view must not be read for both first). The top's
 flow reads the tiles' views so (``flow/top/corners.tcl``). Sign-off reads one
 view a corner, the slow one at SS, so its hold at SS on paths from a tile's
 outputs reads them late; the project's flat timing check judges those paths
-(+18.4 ps at the worst tile output, run gl-rebuild-7).
+(+12.0 ps at the worst tile output, run gl-rebuild-10).
 
 Pin limits
 ----------
@@ -227,7 +227,7 @@ A test is run as follows:
    the shifted values are left in every register.
 
 The chain lengths and inversions are those of the routed netlists (own check
-``scan-shift``, run gl-rebuild-7), which shifted a pattern through every chain.
+``scan-shift``, run gl-rebuild-10), which shifted a pattern through every chain.
 No chain ends on the first stage of a synchronizer.
 
 Power
@@ -235,7 +235,7 @@ Power
 
 Standard-cell power of the routed block at TT and 0.7 V, from gate-level
 simulation of the block's own bench with the routed netlists and their
-extraction (own check ``power-shares``, run gl-rebuild-7):
+extraction (own check ``power-shares``, run gl-rebuild-10):
 
 .. list-table::
    :header-rows: 1
@@ -245,22 +245,22 @@ extraction (own check ``power-shares``, run gl-rebuild-7):
      - Clock share (mW)
      - Share of peak
    * - peak (``test=peak``)
-     - 157.63
-     - 29.95
+     - 158.47
+     - 29.70
      - 100%
    * - partial (``test=partial``)
-     - 44.92
-     - 13.23
-     - 28.49%
+     - 45.24
+     - 13.15
+     - 28.55%
    * - idle (``test=idle``)
-     - 8.76
-     - 6.02
-     - 5.56%
+     - 8.87
+     - 6.07
+     - 5.60%
 
 The grant SRAMs are counted at 5 mW each (40 mW for eight, *estimate*), as the
 specification gives, since the PDK's SRAM model is abstract. Its own Liberty
 power (23.90 mW for eight) is left out of the figures above. At the peak load
-the block draws about 197.6 mW with the SRAMs.
+the block draws about 198.5 mW with the SRAMs.
 
 Obligations of the equalizers and FEC decoders
 ==============================================
@@ -391,8 +391,8 @@ bump array must be aligned to these positions, and a different origin has to
 be given before the block's grid is built. The block's static drop is held to
 2.4% at the peak workload's power (3% at 1.25 times that power), shared
 between its two levels, and counts from the bumps, so the drop above the
-bumps is the chip's. The block draws 197.6 mW at the peak load, eight SRAMs
-at 5 mW included (run gl-rebuild-7), or about 9.4 mA per bump at 0.7 V.
+bumps is the chip's. The block draws 198.5 mW at the peak load, eight SRAMs
+at 5 mW included (run gl-rebuild-10), or about 9.5 mA per bump at 0.7 V.
 Sign-off read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times
 that power (run top-signoff-13).
 

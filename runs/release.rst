@@ -225,3 +225,58 @@ timing setup +9.7 ps and hold +5.6 ps at FF, model check 62 groups, idle
 power 5.60% and partial 28.55% of peak (158.47 mW), SRAM enable rate 0.382%,
 SLVT share 1.55%. ``make views`` was not run on this build, and neither
 were the pictures.
+
+=====================
+release-2, the mends
+=====================
+
+The top of release-2 was mended on its routed database by a scripted stage
+after the ECO (``flow/top/fix.tcl``, settings in
+``flow/settings/bdd_top_fix.tcl``), in the same checkout and build folder; the
+stages before it were kept.
+
+top-fix-1 (commit 39da364) read the ECO's detailed-route report, took the one
+net that its short names (net14766) off its wire and guides, routed it
+globally again alone and ran the detailed route incrementally. The
+incremental route's first pass over the whole die took 13.5 minutes and left
+126 M1 and M2 spacing violations, which stayed through the next two passes
+and were gone after the fourth (0 violations). The same commit also rebuilds
+the bump feed points before the top's sign-off: release-2's sign-off had read
+the committed points of an older, 4 um taller die, and its ``ir`` check
+stopped on a point above the new die.
+
+top-signoff-16 (39da364) then passed ``routing`` but for the pending row,
+which the sign-off asks to remove once nothing fails under it, and passed
+``ir`` (2 of 2), ``power``, ``levels``, ``drc`` and 24 more checks. It failed
+``slack`` on one endpoint::
+
+    fail hold/shift/FF: -0.000243 ns (at least 0), scan_mode to g_port[5].u_ring.u_sram.u_ram/ce_in
+
+The same path as in release-1 (``-0.75 ps``). Data path and required time
+were those that the flow read; the difference was the input delay's
+reference register, which the constraints take as the register nearest the
+mean clock arrival (``at_mean_arrival``). Sign-off reads one corner alone and
+reads the parasitics before the constraints, so it picked
+``u_stats.g_port[1].count[47]`` at 380.3 ps; the flow reads the constraints
+before the parasitics, with two or three corners loaded, and the probe of
+release-1 on this database picked a register at 374.1 ps, where the path read
+-6.44 ps. The ECO's hold repair, with its own pick, had read the path above
+its 7 ps margin. The routing mend moved the path by 0.5 ps, from +0.27 ps
+(top-signoff-15) to -0.24 ps.
+
+top-fix-2 (commit 6e74aa4) therefore also reads hold in the shift mode at FF
+as sign-off does (the fast corner alone, the ECO's parasitics before the
+constraints). It read the same path at +0.27 ps on the ECO's database, as
+top-signoff-15 had, and put one RVT ``BUFx2`` at the input pin of the path's
+last cell (``_23852_/A``), which delays only ``scan_mode``'s branch into SRAM
+5's ``ce_in``; func holds that branch constant. The buffer's nets and net14766
+were routed again in one incremental route.
+
+The own checks on the build of top-fix-1 (gl-rebuild-10) passed with every
+planted fault refused: flat timing setup +9.7 ps at SS and hold +5.2 ps at SS
+and +5.6 ps at FF in both modes, model check 62 groups within +2.5 ps or
+pessimistic, idle power 5.60% and partial 28.55% of peak (158.47 mW), SRAM
+enable rate 0.382%, SLVT share 1.55%. The flat timing check read the
+shift-mode hold at FF at +5.6 ps where sign-off read -0.24 ps on
+``scan_mode``: it picks its own reference register for the input ports, so it
+does not stand in for sign-off's reading of the ports' hold.
