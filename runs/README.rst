@@ -1246,6 +1246,39 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - top-fix-1, top-signoff-16
+     - top, routing mend of release-2 (net14766 routed again) and its sign-off (``release.rst``, 12 and 9 threads)
+     - 39da364
+     - FAIL: slack (hold in shift at FF, -0.24 ps on scan_mode into SRAM 5), routing only on the pending row left in the tree
+     - 28,603
+     - 
+     - 
+     - -0.24 (shift FF)
+     - 
+     - 0
+     - 95,882.1 die
+   * - gl-rebuild-10
+     - both, own checks of top-fix-1's build
+     - 39da364
+     - pass, every planted fault refused
+     - 
+     - +9.7 (flat)
+     - 0
+     - +5.2 (flat, SS)
+     - 
+     - 
+     - 
+   * - top-fix-2, top-signoff-17
+     - top, hold and routing mend of release-2 (one hold buffer, net14766 routed again) and its recorded sign-off (``release.rst``, 12 and 9 threads)
+     - 6e74aa4, edef9fc
+     - PASS (30 checks)
+     - 28,604
+     - +8.5
+     - 0
+     - +6.5 (FF, both modes)
+     - 
+     - 0
+     - 95,882.1 die
 
 Records:
 

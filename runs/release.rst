@@ -280,3 +280,32 @@ enable rate 0.382%, SLVT share 1.55%. The flat timing check read the
 shift-mode hold at FF at +5.6 ps where sign-off read -0.24 ps on
 ``scan_mode``: it picks its own reference register for the input ports, so it
 does not stand in for sign-off's reading of the ports' hold.
+
+top-signoff-17 (commit edef9fc, with the routing row removed from
+``signoff/pending``) signed off the top: ``SIGNOFF PASS``, 30 checks, the
+figures recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-17
+     - top-signoff-15
+   * - Setup, func SS
+     - +8.5 ps (``u_tile0/scan_out[3]`` to ``u_tile1/scan_in[3]``)
+     - +8.6 ps
+   * - Hold, func FF and shift FF
+     - +6.5 ps and +6.5 ps (``u_apb_bridge.response_rdata[23]`` to a statistics counter's scan input)
+     - +7.0 ps and +0.27 ps
+   * - Hold, SS
+     - +15.3 ps
+     - 
+   * - Static IR drop at 1.25x peak
+     - VDD 1.51% (10.6 mV), VSS 1.25%
+     - not read
+   * - Routing violations
+     - 0
+     - 1
+
+The mend stage read the shift-mode hold at FF at +6.5 ps after its route, the
+figure that sign-off then read.
