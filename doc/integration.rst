@@ -94,7 +94,7 @@ and case analysis on it in ``func`` disables those arcs.
 The project's model check (``make model-check``) compares timing on the
 models with flat timing of the same endpoints, for each pin group of the tile
 and of the top, in both modes, setup at SS, hold at SS on the ``slow_min``
-views and hold at FF. On the database of run top-fix-1 (run gl-rebuild-10)
+views and hold at FF. On the final database of release-2 (run gl-rebuild-11)
 every timed group of both levels' models reads within 2.5 ps of flat timing,
 or pessimistic. The top's models read the equalizer inputs' setup 2.3 ps and
 the FEC outputs' hold at SS 2.5 ps above flat timing. The setup checks of ``presetn`` are
@@ -120,7 +120,7 @@ early paths, so the slow view must not be read for both first). The top's
 flow reads the tiles' views so (``flow/top/corners.tcl``). Sign-off reads one
 view a corner, the slow one at SS, so its hold at SS on paths from a tile's
 outputs reads them late; the project's flat timing check judges those paths
-(+12.0 ps at the worst tile output, run gl-rebuild-10).
+(+12.0 ps at the worst tile output, run gl-rebuild-11).
 
 Pin limits
 ----------
@@ -227,7 +227,7 @@ A test is run as follows:
    the shifted values are left in every register.
 
 The chain lengths and inversions are those of the routed netlists (own check
-``scan-shift``, run gl-rebuild-10), which shifted a pattern through every chain.
+``scan-shift``, run gl-rebuild-11), which shifted a pattern through every chain.
 No chain ends on the first stage of a synchronizer.
 
 Power
@@ -235,7 +235,7 @@ Power
 
 Standard-cell power of the routed block at TT and 0.7 V, from gate-level
 simulation of the block's own bench with the routed netlists and their
-extraction (own check ``power-shares``, run gl-rebuild-10):
+extraction (own check ``power-shares``, run gl-rebuild-11):
 
 .. list-table::
    :header-rows: 1
@@ -392,9 +392,9 @@ be given before the block's grid is built. The block's static drop is held to
 2.4% at the peak workload's power (3% at 1.25 times that power), shared
 between its two levels, and counts from the bumps, so the drop above the
 bumps is the chip's. The block draws 198.5 mW at the peak load, eight SRAMs
-at 5 mW included (run gl-rebuild-10), or about 9.5 mA per bump at 0.7 V.
-Sign-off read a static drop of 1.07% on VDD and 1.26% on VSS at 1.25 times
-that power (run top-signoff-13).
+at 5 mW included (run gl-rebuild-11), or about 9.5 mA per bump at 0.7 V.
+Sign-off read a static drop of 1.51% on VDD and 1.25% on VSS at 1.25 times
+that power (run top-signoff-17).
 
 Known limitations
 =================
@@ -404,21 +404,17 @@ Known limitations
   the specification's 5 mW estimate. A real macro of the same size and pin
   edge must replace it, and the timing of its pins must be checked again.
 * Sign-off does not judge flat timing; the project's own flat timing check
-  does, and passes (setup +7.6 ps and hold +10.7 ps at SS, hold +3.6 ps at
-  FF, run gl-rebuild-7).
+  does, and passes (setup +9.7 ps and hold +6.2 ps at SS, hold +5.6 ps at
+  FF, run gl-rebuild-11).
 * The models take the setup checks of ``presetn`` against the APB clock's
   period, while its paths are bound by a maximum delay of one ``clk``
   period, so they ask for it 8.3 ns earlier than flat timing does. This is
   pessimistic.
-* The hold slack at FF is a few picoseconds (+3.7 ps in sign-off, run
-  top-signoff-13), on the equalizer inputs of tile 7, and +0.5 ps when the
-  top's views are timed with their own constraints, whose budget reference
-  register clocks 2.8 ps earlier at FF than the registers' mean (run
-  views-check-13). The equalizer's output register should not be clocked
+* The hold slack at FF is a few picoseconds (+6.5 ps in sign-off, run
+  top-signoff-17). The equalizer's output register should not be clocked
   earlier than the port budget's reference.
-* The setup slack at SS is +3.3 ps in sign-off (run top-signoff-13), on
-  ``mac_rpt_ready`` into the report collector.
-  The MAC's output register should not be clocked earlier than the port
+* The setup slack at SS is +8.5 ps in sign-off (run top-signoff-17). The
+  MAC's output register should not be clocked earlier than the port
   budget's reference.
 * The kit has no antenna rules, so no antenna check was made.
 * A window queued behind late descriptors can itself be reported late

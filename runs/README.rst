@@ -1279,6 +1279,17 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 0
      - 95,882.1 die
+   * - gl-rebuild-11
+     - both, own checks of release-2's final build, beside top-signoff-17
+     - edef9fc
+     - pass, every planted fault refused
+     - 
+     - +9.7 (flat)
+     - 0
+     - +5.6 (flat, FF)
+     - 
+     - 
+     - 
 
 Records:
 

@@ -309,3 +309,9 @@ figures recorded in ``runs/signoff.csv``.
 
 The mend stage read the shift-mode hold at FF at +6.5 ps after its route, the
 figure that sign-off then read.
+
+The own checks on the final build (gl-rebuild-11, beside top-signoff-17)
+passed with every planted fault refused: flat timing setup +9.7 ps, hold
++6.2 ps at SS and +5.6 ps at FF, model check 62 groups within +2.5 ps or
+pessimistic, idle power 5.60% and partial 28.55% of peak (158.47 mW), SRAM
+enable rate 0.382%, SLVT share 1.55%, both scan shifts.
