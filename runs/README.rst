@@ -1290,6 +1290,28 @@ ideal clocks. The commit is the one whose RTL and scripts the run used.
      - 
      - 
      - 
+   * - release-top-3
+     - top, release bars of release-2's final build (9 threads)
+     - edef9fc
+     - PASS (31 checks), four mutant survivors (``release.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - views-check-15
+     - both, ``make views`` on release-2's final build
+     - edef9fc
+     - pass, 37 of 37; the moved pin, the missing slew limit and the renamed port refused
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records:
 
@@ -1309,9 +1331,9 @@ Records:
 * ``release.rst``: both levels rebuilt from a clean checkout with the mended RTL, the misses and their fixes
 * ``scripts/``: the model probe, the DRT-1231 study, the clock probes and the layer RC fit (``top_closure.rst``), the slew trials (``top_rebuild.rst``), the trial global routes (``top_eco.rst``) and the power splits of the top's own cells and of the tiles by unit (``top_signoff.rst``), the hold reference probe (``release.rst``), the scripts behind those records' figures
 
-Pictures, drawn by ``make pictures`` (``flow/pictures/``) from the tile of run
-tile-rebuild-7 and the top of run top-rebuild-7, with sign-off's IR solutions
-of runs tile-signoff-8 and top-signoff-13:
+Pictures, drawn by ``make pictures`` (``flow/pictures/``) from release-2's
+final build (the tile of tile-signoff-12 and the top of top-fix-2), with
+sign-off's IR solutions of runs tile-signoff-12 and top-signoff-17:
 
 .. list-table::
    :header-rows: 1

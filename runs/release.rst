@@ -315,3 +315,13 @@ passed with every planted fault refused: flat timing setup +9.7 ps, hold
 +6.2 ps at SS and +5.6 ps at FF, model check 62 groups within +2.5 ps or
 pessimistic, idle power 5.60% and partial 28.55% of peak (158.47 mW), SRAM
 enable rate 0.382%, SLVT share 1.55%, both scan shifts.
+
+The top's release bars on that build (release-top-3, commit edef9fc) passed,
+31 checks. Its mutant bars left four survivors: tile 2's noise-estimator
+scale condition, the gate enables of tiles 1 and 2 stuck at 1, and tile 6's
+``state == WAIT`` stuck at 0 in the wait state's jump term
+(``rtl_mends.rst``).
+
+``make views`` then ran on the final build (views-check-15): 37 items passed,
+and the moved pin, the missing slew limit and the renamed port were refused.
+The pictures in ``runs/`` were drawn from this build by ``make pictures``.
